@@ -1,0 +1,690 @@
+PRACH preamble detector specification
+=====================================
+
+The block detects WCDMA PRACH preambles for one sector of an uplink baseband
+chip. The chip holds three copies of it. Chips from two antennas are captured
+into a circular buffer. At each access slot we search 256 half-chip delay
+hypotheses against all 16 signatures, report up to four detections, cancel
+them from the buffer and search the residual once more for weaker arrivals
+that collided with them. Results of both passes leave through a valid/ready
+port to the L1 controller.
+
+The block is one flat level, ``prach_detector``, of about 31,000 cells and ten
+512x64 single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist) in IHP SG13G2. The
+chip hardens it once and places it three times, so there is no lower level.
+
+This document is the specification of record. The testbench and its reference
+model are written from it, and where the RTL and this text disagree the RTL is
+wrong.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``clk``
+     - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - everything but the ring
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - register ring frame shifter
+
+We have two modes. In ``func`` the clocks run as above with ``scan_en`` and
+``test_mode`` at 0. In ``shift`` both clock ports run at 25 MHz (40 ns) from the
+tester, and ``scan_en`` and ``test_mode`` are 1. No scan chain crosses between
+the clocks. Setup uncertainty is 250 ps and hold uncertainty 50 ps on every
+clock in both modes. Setup and hold are closed at the slow corner (1.08 V,
+125 C, maximum RC) and the fast corner (minimum RC) with 5% OCV.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - width
+     - timing
+   * - west
+     - ``sample_data``
+     - in
+     - 32
+     - ``clk``, 3.83 ns input delay
+   * - west
+     - ``sample_valid``
+     - in
+     - 1
+     - ``clk``, 3.83 ns
+   * - east
+     - ``slot_strobe``
+     - in
+     - 1
+     - ``clk``, 5.53 ns
+   * - east
+     - ``result_data``
+     - out
+     - 32
+     - ``clk``, 5.53 ns output delay
+   * - east
+     - ``result_valid``
+     - out
+     - 1
+     - ``clk``, 5.53 ns
+   * - east
+     - ``result_ready``
+     - in
+     - 1
+     - ``clk``, 5.53 ns
+   * - north
+     - ``clk``, ``ring_clk``, ``rst_n``
+     - in
+     - 1 each
+     - clocks and reset
+   * - north
+     - ``ring_in``
+     - in
+     - 9
+     - ``ring_clk``, 20 ns
+   * - north
+     - ``ring_out``
+     - out
+     - 9
+     - ``ring_clk``, 20 ns
+   * - north
+     - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static in ``func``
+   * - north
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``shift`` only
+
+``doc/interface.rst`` gives the transfer rules at each port and the outcome
+wherever requests meet on one resource.
+
+Sample format
+-------------
+
+One ``sample_valid`` carries one chip. ``sample_data`` holds four bytes, each a
+complex sample with 4-bit two's complement I in the low nibble and Q in the high
+nibble.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - antenna
+     - phase
+   * - 7:0
+     - 0
+     - on-time (phase 0)
+   * - 15:8
+     - 0
+     - half-chip late (phase 1)
+   * - 23:16
+     - 1
+     - on-time (phase 0)
+   * - 31:24
+     - 1
+     - half-chip late (phase 1)
+
+``sample_valid`` may be high at most once in any 24 consecutive cycles. The
+front end delivers a chip every 30.6 cycles on average (3.84 Mchip/s).
+
+Sample buffer
+-------------
+
+The buffer holds 8,192 chips of 32 bits in eight macros. Chip c (counted from
+reset, modulo 8,192) lies in macro (c >> 1) mod 8 at address c >> 4, in the low
+half of the word when c is even and the high half when c is odd. A block is the
+16 chips 16B to 16B + 15, which is one address B in all eight macros. On the
+read bus, chip i of a block sits at bits 32i + 31 down to 32i of the 512-bit
+word, so macro m drives bits 64m + 63 down to 64m.
+
+Capture keeps the even chip of each pair and writes the pair as one 64-bit word
+to one macro in the cycle after the odd chip arrives. Capture has priority on
+the buffer because the sample bus has no ready. In a cycle in which capture
+writes, the search read stream and the cancellation hold.
+
+The chip index of the next chip to be captured is the capture pointer. It is
+readable as CHIP_COUNT.
+
+Preamble code
+-------------
+
+The preamble of scrambling code number n (0 to 8191) and signature s (0 to 15)
+is, for chip k = 0 to 4095,
+
+  C(k) = Z(k) P_s(k mod 16) exp(j (pi/4 + pi k / 2))
+
+as in 3GPP TS 25.213, section 4.3.3 (PRACH preamble codes). Z(k) = 1 - 2 z(k),
+where z(k) is the real long scrambling sequence of section 4.3.2.2 (Long
+scrambling sequence):
+
+- x(0) to x(23) are the bits of n, least significant first, and x(24) = 1
+- y(0) to y(24) are all 1
+- x(i + 25) = x(i + 3) xor x(i)
+- y(i + 25) = y(i + 3) xor y(i + 2) xor y(i + 1) xor y(i)
+- z(i) = x(i) xor y(i)
+
+The signatures are the rows of the 16-point Sylvester Hadamard matrix,
+P_s(k) = (-1)^popcount(s and k), as in Table 3 (Preamble signatures) of the same
+specification.
+
+The receiver drops the constant exp(j pi/4), which the complex gain absorbs.
+The code generator supplies 16 consecutive bits z(16j) to z(16j + 15) per step.
+
+Search arithmetic
+-----------------
+
+All arithmetic is integer and exact. The reference model matches it bit for bit.
+
+Hypotheses
+  Hypothesis h = 2d + p is chip delay d (0 to 127) at phase p. With window
+  start W, it correlates buffer chip W + d + k at phase p with preamble chip k,
+  for k = 0 to 4095. The window's last chip is W + 4222. The window length
+  register L (1 to 128) limits the search to hypotheses h < 2L.
+
+Descrambling
+  For antenna a, the sample r(k) = I + jQ of chip W + d + k at phase p is
+  descrambled as y(k) = Z(k) (-j)^(k mod 4) r(k). That is (I, Q), (Q, -I),
+  (-I, -Q) and (-Q, I) for k mod 4 = 0, 1, 2, 3, negated when z(k) = 1. Each
+  component lies in -8 to 8.
+
+Partial sums
+  Segment g (0 to 3) is chips k = 1024 g to 1024 g + 1023. For each antenna and
+  position q = 0 to 15, A[g][a][q] is the sum of y(k) over the 64 chips of the
+  segment with k mod 16 = q. Each component fits 11 bits signed.
+
+Transform
+  At each segment end the 16-point Hadamard transform gives
+  X[g][a][s] = sum over q of P_s(q) A[g][a][q] for every signature s. Each
+  component fits 15 bits signed.
+
+Magnitude
+  m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1), with I and Q the components of X.
+
+Energy
+  E[h][s] = min(65535, sum over g = 0..3 and a = 0..1 of m). The unsaturated
+  sum fits 17 bits.
+
+Energy map
+  E[h][s] is stored in map macro h mod 2, at address 4 (h >> 1) + (s >> 2), in
+  bits 16 (s mod 4) + 15 down to 16 (s mod 4). Entries of hypotheses 2L and
+  above are not written in that pass.
+
+Peak search
+~~~~~~~~~~~
+
+Noise floor
+  F = floor(S / (32 L)), where S is the sum of the stored (saturated) energies
+  E[h][s] of the pass over h < 2L and all 16 signatures. S fits 27 bits.
+
+Threshold
+  THRESHOLD is unsigned with 8 fraction bits (u8.8). An entry passes when
+  256 E[h][s] > THRESHOLD x F.
+
+Local maximum
+  An entry is a local maximum when E[h][s] > E[h - 1][s] (or h = 0) and
+  E[h][s] >= E[h + 1][s] (or h + 1 = 2L).
+
+Detection
+  An entry is a detection when it passes the threshold, is a local maximum, and
+  bit s of SIGNATURE_MASK is set. A detection therefore always has E >= 1.
+
+Ranking
+  The detections are ranked by energy, highest first. Of two with equal
+  energy, the one met first in scan order (h ascending, then s ascending) ranks
+  higher. The four highest are reported in rank order. The rest are discarded.
+
+Gain measurement and cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A preamble on hypothesis h = 2d + p also appears on the other phase, at the two
+half-chip neighbours h - 1 and h + 1, because the pulse spans two half-chips.
+With a roll-off of 0.22 each neighbour carries about 0.63 of the amplitude. So
+each detection is measured and cancelled on the set N(h) = {h - 1, h, h + 1}
+limited to 0 to 255. The detections of a pass are processed one at a time in
+rank order, and each is cancelled before the next is measured, so that a later
+measurement sees the residual.
+
+Gain
+  For each hypothesis h' in N(h), antenna a and segment g, the gain is
+  X[g][a][s] of the detected signature s, computed on the buffer as it is at
+  that moment. It is quantized as v = (X + 32) >>> 6 on each component
+  (arithmetic shift, so floor), giving units of 1/16 LSB per chip in -128 to 128.
+
+Regeneration
+  For hypothesis h' = 2d' + p', chip x of the buffer at phase p' has preamble
+  index k = x - W - d'. When 0 <= k <= 4095, its contribution is
+  V = sigma j^(k mod 4) v[h'][a][k >> 10], with sigma = Z(k) P_s(k mod 16) and
+  v taken as the complex number (vI, vQ). The rotation gives (vI, vQ), (-vQ,
+  vI), (-vI, -vQ) and (vQ, -vI) for k mod 4 = 0, 1, 2, 3. Outside that range
+  the contribution is 0. The contributions of the hypotheses of N(h) on phase
+  p' add, so a chip on the other phase can take two.
+
+Error-feedback rounding
+  Each antenna, phase and component has its own feedback value f in 0 to 15,
+  set to 8 at the start of each detection's cancellation. Chips are processed
+  in ascending x over the whole cancelled range. For each chip,
+  q = floor((V + f) / 16) and then f = (V + f) mod 16. The remainder of each
+  chip is carried into the next, so the subtracted values average the true
+  gain, even when the gain is far below one LSB.
+
+Subtraction
+  The stored component becomes min(7, max(-8, old - q)).
+
+Cancelled range
+  The cancellation reads and writes blocks B0 to B0 + 256, where
+  B0 = floor((W + d_min) / 16) and d_min is the least chip delay in N(h). Chips
+  of those blocks with no contribution are written back unchanged.
+
+Records
+-------
+
+Every record is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - detection record
+     - end record
+   * - 31
+     - overrun
+     - the search's overrun state when the record was queued
+     - the same
+   * - 30:29
+     - search
+     - search number, modulo 4
+     - the same
+   * - 28
+     - pass
+     - 0 for pass 1, 1 for pass 2
+     - the same
+   * - 27:24
+     - signature
+     - s
+     - 0
+   * - 23:16
+     - hypothesis
+     - h
+     - number of detections of the pass (0 to 4)
+   * - 15:0
+     - energy
+     - E[h][s], at least 1
+     - 0
+
+Energy 0 marks an end record, since a detection always has energy of at least
+1. Each pass queues its detection records in rank order and then its end
+record, so each search gives exactly two end records. The count in an end
+record is the number of detections that the pass found, whether or not the
+result FIFO took them. The overrun bit of a record is fixed when the record is
+queued and never changes afterwards. The pass-2 end record is queued after the
+overrun check has closed, so its overrun bit gives the result for the whole
+search.
+
+The first search after reset has search number 0, and each search that starts
+takes the next number.
+
+Slot records and windows
+------------------------
+
+A ``slot_strobe`` with ENABLE set takes a free slot record and latches its
+window start W = (capture pointer + WINDOW_OFFSET) mod 8192. There are three
+slot records. Each is in use from its strobe until its search ends, and records
+are searched in strobe order. A strobe that finds all three in use is dropped
+and counted in DROPPED_STROBES. A strobe while ENABLE is clear is ignored and
+not counted.
+
+A record's window is ready once the buffer holds chip W + 4222, that is, once
+capture has written the pair that holds it. A search starts in the first cycle
+in which the oldest record is ready and no search is active. It takes a
+snapshot of THRESHOLD, WINDOW_LENGTH, CODE_NUMBER and SIGNATURE_MASK, which it
+uses to its end.
+
+WINDOW_OFFSET is limited to 0 to 5119 chips. With strobes every 5,120 chips a
+record is then in use for at most 5,119 + 4,223 chips of wait and fill plus the
+search, which takes under 3,400 chips at the fastest legal sample rate. That is
+12,742 chips, under the 15,360 chips that three records cover, so every slot is
+served.
+
+Overrun
+  The overrun check is armed from the start of a search until the last block
+  read of its pass 2 is issued. It sets the search's overrun state when capture
+  writes a word to block floor(W / 16) - 1 (modulo 512), one block short of the
+  window. At legal sample rates this cannot happen (see the schedule below),
+  and every record of the search carries the flag as queued.
+
+Search sequence
+---------------
+
+A search runs these steps. The numbers are cycles for ``LANES`` = 2 and
+L = 128, before capture stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work
+     - cycles
+   * - pass 1
+     - ceil(2L / LANES) groups of 257 block reads
+     - 32,896 + 100
+   * - peak search 1
+     - floor division, threshold product, one energy per cycle over 2L x 16
+     - 4,096 + 100
+   * - per detection
+     - gain groups over N(h), then cancellation reading and writing 257 blocks
+     - 2 x 257 + 514 + 150
+   * - pass 2
+     - as pass 1 on the residual
+     - 32,896 + 100
+   * - peak search 2
+     - as peak search 1, then the pass-2 end record
+     - 4,096 + 100
+
+Lane groups
+  In a pass, group g assigns hypothesis h = LANES g + l to lane l, which is
+  idle when h >= 2L. For gain measurement, the hypotheses of N(h) in ascending
+  order fill the lanes of ceil(|N(h)| / LANES) groups. A group with first chip
+  delay d_f reads blocks B to B + 256, B = floor((W + d_f) / 16) mod 512. Lane
+  l shifts its phase's chips by W + d_l - 16 B, which lies in 0 to 16 for up
+  to three lanes, so every lane of a group meets preamble block j in the same
+  cycle and shares one code block and one segment end.
+
+Latency
+  With four detections, the search takes 32,996 + 4,196 + 4 x 1,178 +
+  32,996 + 4,196 = 79,096 cycles before stalls. Capture writes one word per two
+  chips, and at the fastest legal rate of one chip in 24 cycles that stalls
+  the buffer for 1 cycle in 48, about 1,650 cycles over the search. The wait
+  for the pair that holds the window's last chip is at most 25 cycles. The
+  total is about 80,800 cycles against the bound of 90,000, which leaves
+  about 10% margin. The workload run prints ``FIGURE latency_cycles N`` as the
+  largest, over its searches, of the cycles from the ``sample_valid`` of chip
+  W + 4222 to the cycle in which the pass-2 end record is accepted.
+
+Buffer margin
+  During a search at 24 cycles a chip about 3,370 chips arrive. The window
+  holds 4,223 chips, so capture reaches W + 7,593 at most, below the overrun
+  mark of W + 8,161 at the earliest. At one chip in 12 cycles, capture reaches
+  the mark in about 47,000 cycles and the search is flagged.
+
+Registers
+---------
+
+Registers are 32 bits and are reached over the ring (see ``doc/interface.rst``).
+Unused bits read 0. Writes to read-only or unused addresses are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 ENABLE, bit 1 CORE_RESET (writing 1 starts a core reset, reads 0)
+   * - 0x01
+     - THRESHOLD
+     - RW
+     - 0x0200
+     - bits 15:0, u8.8
+   * - 0x02
+     - WINDOW_OFFSET
+     - RW
+     - 0
+     - bits 12:0, chips; a write above 5119 stores 5119
+   * - 0x03
+     - WINDOW_LENGTH
+     - RW
+     - 128
+     - bits 7:0, chip delays searched; a write stores min(max(value, 1), 128)
+   * - 0x04
+     - CODE_NUMBER
+     - RW
+     - 0
+     - bits 12:0
+   * - 0x05
+     - SIGNATURE_MASK
+     - RW
+     - 0xFFFF
+     - bit s enables signature s
+   * - 0x06
+     - STATUS
+     - RO
+     - 0
+     - bit 0 search active, bits 2:1 slot records in use, bit 3 core reset
+       active, bits 5:4 number of the next search
+   * - 0x07
+     - CHIP_COUNT
+     - RO
+     - 0
+     - bits 12:0, capture pointer
+   * - 0x08
+     - SEARCHES
+     - RO
+     - 0
+     - bits 15:0, searches ended
+   * - 0x09
+     - DETECTIONS_1
+     - RO
+     - 0
+     - bits 15:0, detections found in pass 1
+   * - 0x0A
+     - DETECTIONS_2
+     - RO
+     - 0
+     - bits 15:0, detections found in pass 2
+   * - 0x0B
+     - DROPPED_STROBES
+     - RO
+     - 0
+     - bits 15:0
+   * - 0x0C
+     - OVERRUNS
+     - RO
+     - 0
+     - bits 15:0, searches whose overrun state was set
+   * - 0x0D
+     - DROPPED_RECORDS
+     - RO
+     - 0
+     - bits 15:0, records lost because the result FIFO was full
+
+Counters wrap at 65,536. The register file and the counters are cleared only by
+``rst_n``. CHIP_COUNT and STATUS follow the ``clk`` datapath.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and is released through a two-stage
+synchronizer in each clock domain. Its minimum low time is 100 ns (two
+``ring_clk`` periods) with both clocks running. It clears the whole block.
+
+Let E1 be the first rising edge of ``clk`` after ``rst_n`` rises. The ``clk``
+domain leaves reset at E2, and inputs sampled at E3 and later are taken. The
+same holds for ``ring_clk`` and the ring: the first byte of a frame may arrive
+at the third rising edge of ``ring_clk`` after ``rst_n`` rises.
+
+Writing CONTROL with bit 1 set starts a core reset of exactly 4 ``clk`` cycles.
+It clears the ``clk`` datapath and sequencer: capture and its pointer, the slot
+records, the search in progress, the result FIFO and the port flops. It leaves
+the ring, the register file, the counters and the ``clk`` half of the ring
+handshake intact, so the write that caused it completes once and is not
+replayed. A ring access that overlaps a core reset completes normally.
+
+While a domain is in reset no port accepts a transfer. ``result_valid`` is 0,
+``sample_valid`` and ``slot_strobe`` are ignored, and in ring reset
+``ring_out`` is 0 and arriving frames are lost.
+
+In ``test_mode`` the reset synchronizers are bypassed so that ``rst_n``
+controls every flop directly, and the core reset is not applied.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - work
+   * - ``sample_capture``
+     - ``u_capture``
+     - input flops, pair register, capture pointer, overrun check
+   * - ``sample_buffer``
+     - ``u_buffer``
+     - eight ``sram_512x64``, write arbitration, read tag pipeline
+   * - ``code_generator``
+     - ``u_code``
+     - x and y registers stepped 16 chips a cycle
+   * - ``correlator_lane``
+     - ``u_lane[l]``
+     - input register, funnel shift, descrambling, 32 complex accumulators,
+       snapshot
+   * - ``transform_combine``
+     - ``u_transform``
+     - Hadamard outputs two signatures a cycle, magnitude, energy sums, map
+       writes, floor sum, gain outputs
+   * - ``energy_map``
+     - ``u_map``
+     - two ``sram_512x64``
+   * - ``peak_search``
+     - ``u_peak``
+     - floor division, threshold product, local maxima, top four, records
+   * - ``cancellation``
+     - ``u_cancel``
+     - gains, regeneration on both phases, error feedback, saturating write back
+   * - ``sequencer``
+     - ``u_sequencer``
+     - slot records, search steps, group reads and lane settings
+   * - ``register_ring``
+     - ``u_ring``
+     - frame shifter on ``ring_clk``, handshake, register file and counters
+   * - ``result_port``
+     - ``u_result``
+     - 10-record FIFO, skid register, port flops
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper: ``sram_512x64``,
+``clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``) and ``sync_cell``.
+``reset_sync`` builds the per-domain reset from ``sync_cell``.
+
+SRAM wrapper
+~~~~~~~~~~~~
+
+``sram_512x64`` registers its request (``men``, ``wen``, ``ren``, ``addr``,
+``din``) at the macro and registers the read data at the macro. A request in
+cycle t is taken by the input registers at edge t + 1, the macro runs it at
+edge t + 2 and read data is in the read register after edge t + 3, where it
+stays until the next read. ``A_DLY`` is tied to 1, ``A_BM`` to all ones and the
+BIST inputs to 0. ``A_MEN`` is held low while ``scan_en`` is 1.
+
+Buffer port
+~~~~~~~~~~~
+
+``sample_buffer`` has three requesters. The capture write (``cap_wr_valid``,
+``cap_wr_macro``, ``cap_wr_addr``, ``cap_wr_data``) is always taken. A block
+write (``wr_req``, ``wr_addr``, 512-bit ``wr_data``) is granted in a cycle
+without a capture write. A block read (``rd_req``, ``rd_addr``, 8-bit
+``rd_tag``) is granted in a cycle with neither. Grants are combinational, and a
+requester holds its request until granted. A granted read returns
+``rd_valid``, ``rd_tag`` and ``rd_data`` in cycle t + 3. A read issued after a
+write has been granted returns the written data.
+
+Read tags
+  Bit 0 first block of a group or cancellation, bit 1 code step, bit 2 segment
+  end, bit 3 last block, bits 5:4 segment, bits 7:6 user (0 search or gain
+  group, 1 cancellation). The code generator loads on a returned read with bit
+  0 and steps on one with bit 1.
+
+Code generator
+~~~~~~~~~~~~~~
+
+On ``load`` the state returns to chip 0 of ``code_number``. On ``step`` the
+register ``code_bits`` takes z(16j) to z(16j + 15) of the current state (bit i
+is z(16j + i)) and the state advances 16 chips. ``code_ahead`` shows the next
+block of the current state. In a group, the lanes meet preamble block j in the
+cycle after the read of block B + j + 1 returns, when ``code_bits`` holds block
+j.
+
+Correlator lane
+~~~~~~~~~~~~~~~
+
+Each lane registers the read bus when it returns, keeps the previous block of
+its phase, and at a returned read k >= 1 forms the 16 chips starting at chip
+16(B + k - 1) + shift. It descrambles them with ``code_bits`` and adds them into
+its accumulators. At a segment end it loads its snapshot with the completed
+sums, clears its accumulators and pulses ``snap_valid`` with the segment
+number. Each lane takes its hypothesis, phase, shift and activity when the
+first block of a group returns. The snapshot holds 2 antennas x 16 positions x
+(11-bit I, 11-bit Q), bits 22(16a + q) + 21 down to 22(16a + q), with I in the
+low half.
+
+Transform and combine
+~~~~~~~~~~~~~~~~~~~~~
+
+At each snapshot ``transform_combine`` takes every active lane and antenna in
+turn and computes two signatures a cycle, so ``LANES`` x 2 x 8 cycles, at most
+48, within the 64 block cycles of the next segment. In a pass it adds
+magnitudes into the energy sums of each lane and signature. After segment 3 it
+writes the saturated energies of each active lane to the map, four words per
+hypothesis, and adds them into the floor sum. In gain measurement it writes no
+map word and passes X of the requested signature to ``cancellation`` with its
+hypothesis, antenna and segment.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer holds the slot records, arms the overrun check and runs the
+steps of each search. For each group it issues the 257 block reads with their
+tags and holds the lane settings from the first read of the group until the
+first read of the next. After the last group of a pass it waits until
+``transform_combine`` is idle. It starts peak search, then for each detection
+the gain groups and the cancellation, and counts searches, detections, dropped
+strobes and overruns through increment strobes to the register file.
+
+Register ring
+~~~~~~~~~~~~~
+
+See ``doc/interface.rst`` for the frame format. The ``ring_clk`` half parses
+frames and forwards them a byte a cycle. An access crosses to ``clk`` as a
+request held stable with a toggle through a ``sync_cell``, and returns as an
+acknowledge toggle through a ``sync_cell`` in ``ring_clk``. Read data is
+qualified by the acknowledge. The register file is on the ``clk`` side.
+
+Result port
+~~~~~~~~~~~
+
+Records enter a 10-entry FIFO. A record that arrives with the FIFO full is
+dropped and counted. The output register drives ``result_data`` and
+``result_valid`` straight from flops, and a skid register behind it takes the
+record that was already on its way when ``result_ready`` fell. ``result_ready``
+drives the load enables of the output and skid registers directly. The FIFO
+sees only a registered copy of ``result_ready``.
+
+Test
+----
+
+Every flop is a scan flop. There are 7 chains on ``clk`` and 1 on
+``ring_clk``, stitched by location after the first global placement and ordered
+within each clock-gate group. No chain ends on a synchronizer's first stage.
+Every enabled register bank is clock-gated through ``clock_gate``, whose test
+enable is ``scan_en``. ``scan_out`` is tied low in the RTL and driven by the
+chains after stitching.
