@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by reviewers
+who had no part in it, and a second set of cases was raised later from the plan
+and the requirements alone. Each row gives the failing case, its severity, what
+we did, and the test or run that covers it. Testbench runs are named by their
+plusargs (``tb/prach_detector_tb.sv``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - With ``result_ready`` only registered, the output flops still hold
+       record A in the cycle after A was taken, so the controller takes it
+       twice.
+     - high
+     - ``result_ready`` drives the load enables of the output and skid
+       registers directly. The FIFO sees a registered copy.
+     - runs ``test=ready`` (ready high, then random) with a scoreboard that
+       expects each record once, and the port assertion that valid and data
+       hold while ready is low
+   * - R2
+     - At one valid in 16 cycles the write pointer reaches W in pass 2, after
+       the overrun check had closed.
+     - high
+     - Valid spacing of at least 24 cycles, the check armed until the last
+       pass-2 read, the schedule recounted.
+     - run ``test=rates`` (24 and 30.6 cycles clean, 12 cycles flagged)
+   * - R3
+     - Near threshold the regenerated chip is 0.36 LSB and rounds to 0, so
+       cancellation removes nothing.
+     - high
+     - Error-feedback rounding per antenna, phase and component.
+     - ``doc/cancellation_study.txt`` and run ``test=cancel``
+   * - R4
+     - SRAM input hold of up to 1.38 ns at slow is not covered by a 0.5 ns
+       clock advance.
+     - high
+     - SRAM clock branch at least 1.1 ns early at slow and 0.5 ns at fast, no
+       delay cells on SRAM inputs.
+     - clock-advance script after the tree and on the routed database, and
+       sign-off hold in both modes
+   * - R5
+     - A pass that finds nothing sends nothing, so an empty pass cannot be
+       told from an unfinished one.
+     - medium
+     - An end record closes each pass, with its detection count.
+     - run ``test=counts`` (0, 1 and 4 detections, two end records a search)
+   * - R6
+     - With a window offset above 898 chips every second slot is dropped.
+     - medium
+     - Slot records with the window start latched at the strobe. See also
+       case C3.
+     - run ``test=offsets``
+   * - R7
+     - Records of two searches cannot be told apart while ready is low.
+     - medium
+     - A 2-bit search number in every record.
+     - run ``test=backpressure``
+   * - R8
+     - With three lanes a lane that crosses a block edge uses the wrong code
+       block, and hypothesis 256 writes map address 512.
+     - medium
+     - Lane shifts count from the group's first block (0 to 16), and lanes
+       past the last hypothesis are idle.
+     - ``tests/lanes3`` bench with ``LANES`` = 3, and the map-write
+       assertion in ``transform_combine``
+   * - R9
+     - Over about 640 delay gates the kit-update ECO cannot stay under 10% of
+       instances changed.
+     - medium
+     - At most 300 delay gates and 150 drive-16 cells at first close, chains
+       ordered within clock-gate groups, no drive-16 cells in the tree.
+       Marking the cells don't-use from the start was not adopted, since the
+       first close is signed off on the kit as installed.
+     - banned-cell count on every layout, and the ECO's changed-instance count
+   * - R10
+     - The east port's 2.73 ns seemed to leave out clock latency.
+     - none
+     - Not adopted. Port budgets count from the mean clock arrival at the
+       registers, and the port flops are held within 300 ps of it.
+     - sign-off timing on the east ports at slow and fast, and the clocks check
+   * - R11
+     - Capture's write width was given two ways.
+     - low
+     - One 64-bit word to one macro every second chip.
+     - run ``test=parity`` (window starts on both chip parities and a block
+       edge)
+   * - R12
+     - A core reset that also cleared the register file or the ``clk`` half
+       of the ring handshake would replay its own command.
+     - medium
+     - The core reset clears the ``clk`` datapath and sequencer only.
+     - run ``test=core_reset``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - A preamble on hypothesis 100 also appears at 0.63 of its amplitude on
+       both half-chip neighbours 99 and 101. A gain run over 100 and 101 only
+       leaves the part on 99, which pass 2 reports as a new arrival.
+     - high
+     - Gains are measured on h - 1, h and h + 1, and each detection is
+       cancelled before the next is measured.
+     - run ``test=cancel`` (no pass-2 record on h - 1, h or h + 1 of a strong
+       preamble whose late phase carries both neighbours)
+   * - C2
+     - Every 32-bit pattern was a legal detection record, so an end record
+       could not be told from a detection.
+     - medium
+     - Energy 0 marks an end record, with the count in the hypothesis field.
+       A detection has energy of at least 1 by the threshold rule.
+     - run ``test=counts``
+   * - C3
+     - With two slot records, window offsets above about 3,410 chips drop
+       every third slot.
+     - medium
+     - Three slot records, and the offset is limited to 0 to 5,119 chips.
+     - run ``test=offsets`` (offsets 4,000 and 5,119)
+   * - C4
+     - Pass-1 records may have left before an overrun in pass 2, so every
+       record of the search cannot carry the flag.
+     - medium
+     - The flag is the search's overrun state when the record is queued, and
+       the pass-2 end record gives the result for the whole search.
+     - run ``test=rates`` (12-cycle spacing)

@@ -1,0 +1,34 @@
+include = "signoff/prach_detector.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/prach_detector/1_synth.v"
+def = "build/prach_detector/6_final.def"
+gds = "build/prach_detector/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the pin reset asserts asynchronously and is released through a synchronizer in each clock domain"
