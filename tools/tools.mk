@@ -1,0 +1,93 @@
+# COMMANDS
+SYNTH := gatesyn
+PNR_FLAGS := -no_init -no_splash -exit -threads $(NUM_CORES) --no-guess
+PNR := laypnr $(PNR_FLAGS)
+SIM := poppy
+LEC := eqcheck
+
+# Every stage's record holds the version of its tool. For layout it also
+# holds the flags and the hooks, so that a change of either redoes the stage.
+SYNTH_VERSION := $(shell $(SYNTH) --version)
+PNR_VERSION := $(shell laypnr --version) $(PNR_FLAGS) hooks $(shell cat tools/hooks/*.tcl | sha256sum | cut -c1-16)
+LEC_VERSION := $(shell $(LEC) --version)
+
+# LAYOUT HOOKS
+export POST_DETAIL_PLACE_TCL := tools/hooks/place.tcl
+
+# SYNTHESIS
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(CONSTRAINT_FILES) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+$(RESULTS_DIR)/1_synth.inputs: FORCE
+	@mkdir -p $(@D)
+	@scripts/stage_inputs.sh $@ $(SYNTH_INPUTS) -- "$(SYNTH_VERSION)" "top $(DESIGN_NAME)" "dont_use $(DONT_USE_CELLS)" "sdc $(SDC_FILE)"
+
+$(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.inputs
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none" >&2; exit 1; }
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $@ $(RESULTS_DIR)/synth_stages
+	$(SYNTH) tools/synth.tcl $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042" $(LOG_DIR)/1_synth.log || true
+	@cat $(REPORTS_DIR)/synth_units.txt
+
+# EQUIVALENCE
+# eqcheck refuses inputs reached through a link and inputs in its own folder,
+# so each job runs in the real build folder with copies one folder below.
+LEC_LIBS = cp -L $(word 1,$(SLOW_LIB_FILES)) $(@D)/in/stdcell.lib && cp -L $(word 2,$(SLOW_LIB_FILES)) $(@D)/in/sram.lib
+LEC_RUN = cd $$(realpath $(@D)) && $(LEC) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+
+.PHONY: eqcheck-synth eqcheck-place
+eqcheck-synth: $(RESULTS_DIR)/lec_synth/passed
+eqcheck-place: $(RESULTS_DIR)/lec_place/passed
+ci-flow: eqcheck-place
+
+$(RESULTS_DIR)/lec_synth.inputs: FORCE
+	@mkdir -p $(@D)
+	@scripts/stage_inputs.sh $@ tools/eqcheck/synth.yaml -- "$(LEC_VERSION)"
+
+$(RESULTS_DIR)/lec_synth/passed: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/lec_synth.inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(RESULTS_DIR)/1_synth.v $(@D)/in/netlist.v
+	cp $(RESULTS_DIR)/1_synth_reference.v $(@D)/in/reference.v
+	cp $(RESULTS_DIR)/1_synth_reference.v.boxes $(@D)/in/reference.v.boxes
+	cp -rL $(RESULTS_DIR)/synth_stages $(@D)/in/stages
+	$(LEC_LIBS)
+	cp tools/eqcheck/synth.yaml $(@D)/job.yaml
+	$(LEC_RUN)
+	@tail -1 $(@D)/run.log
+	touch $@
+
+# The placed netlist has scan: scan_en is held low, and scan_out, which the
+# chains drive, is taken off both sides.
+$(RESULTS_DIR)/lec_place.inputs: FORCE
+	@mkdir -p $(@D)
+	@scripts/stage_inputs.sh $@ tools/eqcheck/place.yaml tools/eqcheck/remove_port.tcl $(RTL_FILES) -- "$(LEC_VERSION)" "$(SYNTH_VERSION)"
+
+$(RESULTS_DIR)/lec_place/passed: $(RESULTS_DIR)/3_place.v $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/lec_place.inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
+	  -o $(@D)/in/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -5 $(@D)/reference.log; exit 1; }
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(RESULTS_DIR)/3_place.v $(@D)/in/netlist.v
+	cp -rL $(RESULTS_DIR)/synth_stages $(@D)/in/stages
+	$(LEC_LIBS)
+	cp tools/eqcheck/place.yaml $(@D)/job.yaml
+	$(LEC_RUN)
+	@tail -1 $(@D)/run.log
+	touch $@
+
+# SIMULATION
+# Every run of the bench in design.json, with the kit's models and the clock
+# period that sign-off appends. A run passes on its exit code and a BENCH PASS
+# line with no BENCH FAIL.
+sim:
+	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench" >&2; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' | \
+	while read -r plusargs; do \
+	  log=$(LOG_DIR)/sim_$$(echo $$plusargs | tr -d + | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  $(SIM) sim +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
+	    $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	    || { echo "$$plusargs: failed, see $$log"; exit 1; }; \
+	  echo "$$plusargs: BENCH PASS"; \
+	done
