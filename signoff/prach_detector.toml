@@ -32,3 +32,19 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the pin reset asserts asynchronously and is released through a synchronizer in each clock domain"
+
+# PORTS
+# Every port is driven by a drive-4 buffer and loaded by 20 fF: about 100 um
+# of wire to a chip repeater and that repeater's input.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# In scan shift every port faces the tester, whose budget is a quarter of the
+# 40 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

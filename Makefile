@@ -1,0 +1,65 @@
+DESIGN_NAME := prach_detector
+RESULTS_DIR := build/$(DESIGN_NAME)
+REPORTS_DIR := $(RESULTS_DIR)/reports
+LOG_DIR := $(RESULTS_DIR)/logs
+NUM_CORES ?= 8
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+PLACE_SITE := CoreSite
+SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(SRAM_MASTER).v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The platform bars these cells. Its clock gate with a test enable is not
+# barred, because the RTL places it behind the clock_gate wrapper.
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SOURCES
+ifneq ($(wildcard design.json),)
+design = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))')
+RTL_FILES := $(call design,["files"])
+BENCH_TOP := $(call design,["bench"]["top"])
+BENCH_FILES := $(call design,["bench"]["files"])
+BENCH_PERIOD := $(call design,["clocks"][0]["period_ns"])
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+SDC_FILE := constraints/func.sdc
+SHIFT_SDC_FILE := constraints/shift.sdc
+CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc))
+
+export DESIGN_NAME RESULTS_DIR REPORTS_DIR LOG_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS \
+       SLOW_LIB_FILES FAST_LIB_FILES PLACE_SITE DONT_USE_CELLS SDC_FILE SHIFT_SDC_FILE
+
+.PHONY: all synth sim early ci-flow signoff clean FORCE
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+# STAGES
+synth: $(RESULTS_DIR)/1_synth.v
+
+# CHECKS
+early: $(RESULTS_DIR)/3_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+ci-flow: $(RESULTS_DIR)/3_place.def
+
+signoff:
+	signoff run signoff/$(DESIGN_NAME).toml
+
+clean:
+	rm -rf $(RESULTS_DIR)
+
+FORCE:
