@@ -1,0 +1,409 @@
+Floorplan, power grid and clock plan
+====================================
+
+The block is a 3:2 rectangle with its ten SRAMs in three bands. Three buffer
+macros run along the north edge with their pins facing down, three along the
+south edge with their pins facing up, and two facing pairs sit at the west and
+east middle. The lanes, code generator, transform and cancellation fill the
+centre, at the centroid of the eight buffer macros, because 512 bits are read
+from them and 512 written back every block. Capture sits at the west pins, and
+peak search, the FIFO and the port flops at the east pins.
+
+.. code-block:: text
+
+                 north pins (clk, ring_clk, rst_n, ring_*, scan_*, test_mode)
+   +-----------------------------------------------------------------------+
+   | [ sram0 R0 ][ sram1 R0 ]   north gap   [ sram2 R0 ]   pins face down  |
+   |  read and write registers along each pin edge                         |
+   W  [ sram6 R0 ]        lanes, code, transform,       [ map0 R0 ]        E
+   W   register channel      cancellation,               register channel  E
+   W  [ sram7 MX ]        sequencer, ring               [ map1 MX ]        E
+   |  read and write registers along each pin edge                         |
+   | [ sram3 MX ][ sram4 MX ]               [ sram5 MX ]   pins face up    |
+   +-----------------------------------------------------------------------+
+
+``flow/floorplan.tcl`` builds the floorplan, swaps the flops for their scan
+twins (``flow/scan_swap.tcl``) and lays the grid (``flow/pdn.tcl``).
+``flow/place.tcl`` places the cells and stitches the chains
+(``flow/scan_stitch.tcl``). The settings stand in ``flow/flow.mk`` by stage.
+The figures below come from the current synthesis, 793,820 um2 of cells in
+40,557 instances, and are recomputed when the outline is frozen.
+
+Outline
+-------
+
+Utilization is the area of the standard cells and macros of the synthesized
+netlist over the core area, 53%. The macros are ten
+RM_IHPSG13_1P_512x64_c2_bm_bist of 784.48 x 191.34 um, 1,501,024 um2 in all.
+With the cells the netlist holds 2,294,844 um2, so the core must hold
+2,294,844 / 0.53 = 4,329,894 um2. At 3:2 the width is the square root of 1.5
+times that area, 2,548.5 um.
+
+The width is rounded to whole sites (0.48 um) and the height to whole rows
+(3.78 um). The die adds a margin on each side that keeps the core origin on the
+site and row grids. Pins sit on the die edge, and the margin is all the space
+that they need, because the grid has no ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 2,548.32 x 1,697.22 um (5,309 sites by 449 rows)
+   * - margin, x and y
+     - 10.08 um and 11.34 um
+   * - die
+     - 2,568.48 x 1,719.90 um
+   * - utilization of the netlist
+     - 53.1%
+   * - utilization after scan, port buffers and repair
+     - 57.6%
+
+Until the outline is frozen, the floorplan step computes it from the netlist
+and prints it (the ``Outline:`` lines of its log). At RTL freeze the printed
+``DIE_AREA`` and ``CORE_AREA`` go into ``flow/flow.mk``, and the floorplan takes
+them as they are.
+
+The top row must hold three macros, the two edge bands, the slot between the
+first two macros and a north gap of at least 60 um, so the core must be at
+least 3 x 784.48 + 2 x 10.08 + 9.60 + 60 = 2,443.2 um wide. At 53% and 3:2 that
+needs 608,000 um2 of cells or more, a quarter under the present netlist. The
+floorplan step stops if the gap comes out narrower.
+
+Macros and channels
+-------------------
+
+Every macro edge lies on the 5 nm manufacturing grid, its x on the site grid
+and its pin edge on a row boundary. The rows beside it are then whole, and the
+Metal2 pins meet the 0.48 um track grid the same way in every macro. The top
+and bottom rows stand 20.34 um off the core edge, and the rows left there let
+the router pass along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``u_buffer.sram[0]``
+     - R0
+     - 20.16, 1496.88
+     - down
+   * - ``u_buffer.sram[1]``
+     - R0
+     - 814.56, 1496.88
+     - down
+   * - ``u_buffer.sram[2]``
+     - R0
+     - 1763.52, 1496.88
+     - down
+   * - ``u_buffer.sram[3]``
+     - MX
+     - 20.16, 31.68
+     - up
+   * - ``u_buffer.sram[4]``
+     - MX
+     - 814.56, 31.68
+     - up
+   * - ``u_buffer.sram[5]``
+     - MX
+     - 1763.52, 31.68
+     - up
+   * - ``u_buffer.sram[6]``
+     - R0
+     - 90.72, 933.66
+     - down
+   * - ``u_buffer.sram[7]``
+     - MX
+     - 90.72, 591.12
+     - up
+   * - ``u_map.sram[0]``
+     - R0
+     - 1692.96, 933.66
+     - down
+   * - ``u_map.sram[1]``
+     - MX
+     - 1692.96, 591.12
+     - up
+
+The channels are sized from the signals that cross them. Horizontal signals
+run on Metal3 and Metal5 and vertical ones on Metal2 and Metal4, each layer with
+a track every 0.42 um or 0.48 um. We count 70% of those tracks as usable beside
+the grid's via landings and local wiring, which gives 3.3 horizontal tracks per
+um of channel height and 2.9 vertical tracks per um of width.
+
+- **Register channel, 151.20 um (40 rows).** Each middle pair has
+  2 x (64 read + 64 write + 9 address + 3 control) = 280 signals passing the
+  channel's mouth toward the lanes, which need 280 / 3.3 = 84 um of tracks. The
+  two strips of wrapper registers (below) take 2 x 22.7 um and the two pin-edge
+  halos 2 x 7.56 um. That is 144 um, and 40 rows leave 5% on top.
+- **North gap, 164.48 um.** It holds the 39 north pins on Metal4 at two tracks
+  apart (37 um) with 10 um kept from each macro corner, which sets the 60 um
+  minimum. The roots of the ``clk`` and ``ring_clk`` trees and the
+  north-south routes from the pins also pass here. Its width is what the top
+  row leaves, W - 2 x 10.08 - 3 x 784.48 - 9.60, rounded down to sites.
+- **Slot between sram0 and sram1, 9.60 um.** Nothing needs to pass between them
+  below Metal5, so the halos close it to cells. The same holds for sram3 and
+  sram4.
+- **North and south channels, 372 um and 368 um.** The top and bottom rows send
+  3 x 128 = 384 read and write bits each toward the centre, which need
+  384 / 3.3 = 116 um of tracks. The rest of the height is placement room for
+  the logic, since the centre between the pairs is only 818 x 534 um.
+- **West and east columns, 80.64 um and 80.96 um.** Capture (8,400 um2 of
+  cells) sits in the west column at 60% density in 26 um of its width. Its
+  64-bit word, address and controls go to the north and the south row, 76
+  wires each way past the pair, which blocks Metal1 to Metal4, and those need
+  26 um of vertical tracks. The east column holds the result port (20,800 um2)
+  beside the east pins and has the same width.
+
+Only Metal5 crosses a macro, and only east to west.
+
+Halos and register strips
+-------------------------
+
+Rows are cut 15.36 um (32 sites) beside each macro and 7.56 um (2 rows) above
+and below it. At the pin edge the two free rows let the 348 Metal2 pins of a
+macro (141 that carry signals and 207 tied low or high) drop into the channel
+without meeting cell pins.
+
+The registers of each ``sram_512x64`` wrapper are held to a strip of 30.24 um
+(8 rows) along the pin edge of their macro, six rows past the halo. A wrapper
+has 141 flops (64 read data, 64 write data, 9 address, 3 control and the read
+flag), 8,950 um2 as scan flops, so the strip of 6 x 754 um of rows is 52%
+full. After global placement every register on a macro pin moves to the column
+of its pin, the read data into the two rows next to the pins and the request
+into the two behind them. Read data is then registered within 30 um of its pin
+(27 um at most in the present layout) and the request within 60 um.
+
+The nets between the macro pins and these registers are marked don't-touch.
+They take no buffer or delay cell, because hold at the macro inputs comes from
+the early macro clock (below). Repair opens the request nets once, since their
+scan link may run far.
+
+Pins
+----
+
+Signal pins lie on Metal3 on the west and east edges and on Metal4 on the
+north edge, and every signal is routed on Metal1 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span (um)
+   * - west
+     - ``sample_data``, ``sample_valid``
+     - Metal3
+     - y 591.12 to 1125.00, the height of the west pair
+   * - east
+     - ``slot_strobe``, ``result_data``, ``result_valid``, ``result_ready``
+     - Metal3
+     - y 591.12 to 1125.00, the height of the east pair
+   * - north
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_in``, ``ring_out``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Metal4
+     - x 1609.04 to 1753.52, the north gap
+
+The placer orders the pins of each edge within their span. Every port that
+switches gets a buffer at the pin.
+
+Tracks and layers
+-----------------
+
+The cells are drawn on 0.48 um in x and 0.42 um in y, so Metal1 to Metal5 carry
+tracks at exactly those pitches from the die origin. The platform's own pitches
+miss the cells' grid. Signals route on Metal2 to Metal5 and reach Metal1 at the
+cell pins. TopMetal1 carries only the grid, and TopMetal2 is left to the chip.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+     - joins
+   * - Metal1
+     - rails on every row boundary
+     - 0.44 um
+     - 3.78 um (7.56 um per net)
+     - TopMetal1 by stacked vias
+   * - Metal5
+     - horizontal straps over each SRAM only
+     - 3.0 um
+     - 72 um per net, VDD at 23.67, 95.67 and 167.67 um and VSS at 59.67 and
+       131.67 um from the macro's lower edge
+     - the SRAMs' Metal4 pins below, TopMetal1 above
+   * - TopMetal1
+     - vertical straps over the whole core, the block's supply pins
+     - 4.0 um
+     - 100.32 um per net, VSS 12 um from the core's west edge and VDD 50.16 um
+       east of each
+     - the chip's TopMetal2
+   * - TopMetal2
+     - none
+     -
+     -
+     -
+
+The SRAM straps are symmetric about the macro's middle, so one pattern serves
+R0 and MX. In either orientation one VDD strap crosses the periphery pins
+(VDD!, the 38.8 um band at the pin edge), two cross the array pins
+(VDDARRAY!), and both VSS straps cross the VSS! pins, which run the full
+height. Outside the macros Metal5 carries no strap, because it is the second
+horizontal signal layer that the read and write buses need.
+
+The rows beside the macros form islands narrower than the strap pitch: the
+side columns and the gaps in the top and bottom rows. Where the pattern misses
+a net in such an island, ``flow/pdn.tcl`` adds a strap of that net 12 um from
+the other net's strap, or a pair in its middle. The present outline needs one
+VDD strap, at x 2542.08 um in the east column.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% of 1.2 V, 36 mV, on each rail, fed where the chip's TopMetal2
+straps cross our TopMetal1 straps. Until the workload gives the power, we size
+for a current density of J = 0.1 A/mm2 (120 mW/mm2) everywhere, about twice
+that of a buffer macro reading every cycle (69 pJ x 117.5 MHz = 8.1 mW over
+0.15 mm2). The kit gives 0.135 ohm/sq on Metal1, 0.103 on Metal5, 0.021 on
+TopMetal1, 20 ohm per Via1 to Via4 cut and 4 ohm per TopVia1 cut. With
+P = 100.32 um the drop on one rail is made of three parts.
+
+- **Metal1 rail between straps.** A VDD rail feeds 7.56 um of row height, so it
+  carries J x 7.56 um per um of length and has 0.135 / 0.44 = 0.31 ohm/um. Fed
+  from both ends it drops J x 7.56 x 0.31 x P^2 / 8 = 0.29 mV.
+- **Via stack at each rail crossing.** Each of Via1 to Via4 has 10 cuts (2 ohm)
+  and TopVia1 has 4 (1 ohm), 9 ohm in all. One crossing carries
+  J x 7.56 x P = 76 uA, which drops 0.68 mV.
+- **TopMetal1 strap between feeds.** A strap collects J x P = 10 uA per um and
+  has 0.021 / 4 = 5.3 mohm/um. Between feeds Q apart it drops
+  J x P x 5.3 mohm/um x Q^2 / 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip's TopMetal2 pitch Q
+     - strap
+     - total per rail
+   * - 100 um
+     - 0.07 mV
+     - 1.0 mV (0.09%)
+   * - 200 um
+     - 0.26 mV
+     - 1.2 mV (0.10%)
+   * - 500 um
+     - 1.65 mV
+     - 2.6 mV (0.22%)
+   * - north and south edges only (1,697 um)
+     - 19.0 mV
+     - 19.9 mV (1.7%)
+
+An SRAM draws at most 6.8 mA. About eight VDD straps of TopMetal1 cross each
+macro, each meeting three Metal5 VDD straps through 12 TopVia1 cuts
+(0.33 ohm), and the Metal5 strap between two TopMetal1 straps drops 0.13 mV, so
+a macro adds well under 1 mV. The block therefore stays near 0.1% wherever the
+chip places its TopMetal2 straps, and inside 3% even if the chip feeds it from
+two edges. That leaves most of the drop budget to the chip, since the drops of
+the two levels add.
+
+Current density is far inside the kit's limits. A TopMetal1 strap carries at
+most 8.5 mA when fed from the edges only (60 mA allowed), a rail crossing
+76 uA over ten Via1 cuts (4 mA allowed) and a Metal5 strap under 1 mA (6 mA
+allowed).
+
+The price is routing. Each TopMetal1 strap lands a 4 um via stack on every
+rail of its net, which closes 4 um of Metal2 and Metal4 tracks, so two straps
+per 100.32 um take 8% of the vertical tracks.
+
+Note that the kit's rules ask for 25% global density on TopMetal1 and on
+TopMetal2. The straps give 8% of TopMetal1, and fill must add the rest. A
+block that leaves TopMetal2 to the chip fails TopMetal2 density on its own.
+
+Clock plan
+----------
+
+- ``clk`` enters at the north gap, and its tree is rooted there. The tree is
+  built with fanout 8 at most (the kit's Liberty limit), from a chosen list of
+  buffers without drive-16 cells.
+- The SRAM clock pins hang on an early branch, at least 1.1 ns ahead of the
+  flops that launch into them at the slow corner and at least 0.5 ns at the
+  fast corner, measured for each macro. That gives the 6.4 to 6.7 ns read
+  access its margin and covers the macros' input hold of up to 1.22 ns on data
+  and mask and 1.38 ns on address at slow, so no delay cell is needed there.
+- ``ring_clk`` gets its own small tree beside the north pins.
+- The port flops of the east port sit within 300 ps of the mean clock arrival
+  at the registers, because the port budgets count from that mean.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan and before the
+grid, because scan replacement fails once the grid exists on this kit. The
+masters differ in pin count, so each flop is rebuilt under its own name with
+the same connections and its scan enable on ``scan_en``.
+
+After the first global placement the chains are stitched by location, 7 on
+``clk`` (``scan_in[0..6]`` to ``scan_out[0..6]``) and 1 on ``ring_clk``
+(``scan_in[7]``, ``scan_out[7]``), with the flops of each clock split evenly.
+The order follows a serpentine over horizontal bands, two bands per chain, so
+neighbours on a chain are neighbours on the die. The flops behind one clock
+gate are kept together and ordered among themselves, so a shift path rarely
+crosses between branches of the tree. No chain ends on a synchronizer's first
+stage (``*stage1_q*``), whose output is metastable in shift. Logic that drove
+only a ``scan_out`` port in the netlist (its tie cell) is removed. ``scan_en``
+is released from its case analysis while the placement is repaired, so it gets
+a buffer tree of its own (fanout 8 at most).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk``
+     - 1,437
+   * - 7
+     - ``ring_clk``
+     - 70
+
+Where a band ends beside a macro, a link can run over 1 mm, and repair
+buffers it.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+DEF. It holds the flow's settings (53%, 3:2, Metal5 as the top signal layer),
+the utilization of the placed design (53% to 60%), the macros' names,
+orientations, grids and arrangement, the halos, the 30 um and 60 um rules of
+the macro registers, the pin sides and layers, the grid's layers and each
+SRAM supply pin against its Metal5 strap, and the chains (ports, one clock
+each, every flop on a chain, scan enable from ``scan_en``, each clock-gate group
+in one run, no synchronizer at the end, even lengths). It exits 1 on any
+failure. ``tests/cases/floorplan_bad.def`` is a floorplan with the east pair
+swapped, ``u_buffer.sram[7]`` in R0, ``sample_valid`` on the north edge and no
+cells, and the check fails on it in seven of its nine parts.
+
+``make count-banned`` runs ``scripts/count_banned.tcl``, which counts the delay
+gates and drive-16 cells that the kit update removes, on a DEF or a database.
+It fails above 300 delay gates or 150 drive-16 cells, and ``BANNED_LIMITS``
+sets other limits (0 0 for the ECO). The placed design holds none of them.
+
+Open points
+-----------
+
+- The SRAM views give ``A_DOUT`` a capacitance limit of 6.4e-14 in picofarads.
+  The flow reads a copy with 0.064 pF, and sign-off must list these pins as
+  macro pins held to the constraints' limit.
+- The chip's TopMetal2 pitch is not known yet. Sign-off needs the crossing
+  points as the grid's sources, or it feeds every strap along its length.

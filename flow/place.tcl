@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_constraints
+
+# MACRO PIN NETS
+# Each register of a wrapper meets its macro pin directly. Those nets take no
+# buffer or delay cell, because hold at the macro inputs comes from the
+# early macro clock and every register sits at its pin.
+set block [ord::get_db_block]
+set pin_registers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set flop [$iterm getInst]
+      if {$flop ne $macro && [$flop getGroup] ne "NULL"
+          && [[$iterm getMTerm] getName] in {D Q}} {
+        $net setDoNotTouch 1
+        lappend pin_registers $pin $flop
+      }
+    }
+  }
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# MACRO REGISTERS
+# Global placement keeps each wrapper's registers in the strip at its macro,
+# but pulls them along it toward their loads. Each one moves back to its
+# pin's column, read data in the two rows next to the pins and the request
+# registers behind them, and detailed placement legalizes them.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {pin flop} $pin_registers {
+  set macro [$pin getInst]
+  set macro_box [$macro getBBox]
+  set depth [expr {[ord::microns_to_dbu $halo_y] + ([$pin isOutputSignal] ? 0 : 2 * $row_height)}]
+  if {[$macro getOrient] eq "R0"} {
+    set y [expr {[$macro_box yMin] - $depth - $row_height}]
+  } else {
+    set y [expr {[$macro_box yMax] + $depth}]
+  }
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$flop getMaster] getWidth]) / 2}]
+  $flop setLocation $x $y
+}
+puts "Macro registers: [expr {[llength $pin_registers] / 2}] moved to their pins"
+
+# REPAIR
+# The functional constraints hold scan_en low, which keeps repair off its net.
+# It is let go for the repair so that it gets a buffer tree of its own. The
+# request registers' nets also carry a scan link, which may run far, so they
+# are opened for the repair too and held again after it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+foreach {pin flop} $pin_registers {
+  if {[$pin isInputSignal]} {
+    [$pin getNet] setDoNotTouch 0
+  }
+}
+buffer_ports -inputs -outputs
+repair_design
+foreach {pin flop} $pin_registers {
+  [$pin getNet] setDoNotTouch 1
+}
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+check_constraints 3_place
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -corner slow -digits 3
+
+stage_hook POST_DETAIL_PLACE_TCL
+write_stage 3_place
