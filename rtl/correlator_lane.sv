@@ -27,10 +27,10 @@ module correlator_lane #(
   assign group_start = returned & blk_tag[0];
 
   // GROUP SETTINGS
-  logic       settings_clk;
-  logic [4:0] shift_q;
-  logic [7:0] hyp_q;
-  logic       active_q;
+  logic            settings_clk;
+  logic [1:0][4:0] shift_q;    // one copy for every eight chip positions
+  logic [7:0]      hyp_q;
+  logic            active_q;
 
   clock_gate u_settings_gate (
     .clk         (clk),
@@ -45,7 +45,7 @@ module correlator_lane #(
       hyp_q <= '0;
       active_q <= 1'b0;
     end else begin
-      shift_q <= cfg_shift;
+      shift_q <= {2{cfg_shift}};
       hyp_q <= cfg_hyp;
       active_q <= cfg_active;
     end
@@ -109,11 +109,22 @@ module correlator_lane #(
   end
 
   // FUNNEL SHIFT
+  // Each half of the block takes its own copy of the shift, which halves the
+  // fanout of the shift register at the head of the accumulators' longest
+  // path.
   logic [511:0] block_pair;
   logic [255:0] aligned;
 
   assign block_pair = {current_q, previous_q};
-  assign aligned = shift_q[4] ? current_q : 256'(block_pair >> (16 * shift_q[3:0]));
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      logic [511:0] shifted;
+      shifted = block_pair >> (16 * shift_q[part][3:0]);
+      aligned[128*part +: 128] = shift_q[part][4] ? current_q[128*part +: 128]
+                                                  : shifted[128*part +: 128];
+    end
+  end
 
   // DESCRAMBLE AND ACCUMULATE
   // Position q of an aligned block has k mod 4 = q mod 4, which fixes its
