@@ -1,64 +1,68 @@
-// Error-feedback subtraction of one antenna, phase and component over eight chips.
+// Running sums of the error-feedback rounding of one antenna, phase and component over eight chips.
 module cancel_chain (
-  input  logic [19:0] operand_even,   // sum and difference for even chips
-  input  logic [19:0] operand_odd,    // sum and difference for odd chips
+  input  logic [7:0]  operand_even,   // low bits of difference and base for even chips
+  input  logic [7:0]  operand_odd,    // low bits of difference and base for odd chips
   input  logic [15:0] select,         // two bits a chip
   input  logic [7:0]  mask,
-  input  logic [31:0] old_value,      // four bits a chip
   input  logic [3:0]  feedback_in,
-  output logic [31:0] new_value,
-  output logic [3:0]  feedback_out
+  output logic [7:0]  wrap,           // bit 4 of the running sum after each chip
+  output logic [3:0]  total           // low parts of the pass, modulo 16
 );
 
-  logic [9:0] chosen [8];
-  logic [9:0] regenerated [8];
+  // LOW PARTS
+  // A negated value is carried as its complement, and the missing 1 enters the sums as a carry.
+  logic [4:0] low_part [8];
   logic       negate [8];
-  logic [3:0] low_part [8];
-  logic [5:0] high_part [8];
-  logic [4:0] running [8];
-  logic [3:0] feedback [9];
-  logic [5:0] difference [8];
 
-  assign feedback[0] = feedback_in;
+  for (genvar chip = 0; chip < 8; chip++) begin : g_low
 
-  for (genvar chip = 0; chip < 8; chip++) begin : g_chip
-
-    // REGENERATED VALUE
-    // A negated value is carried as its complement, and the missing 1 enters the chain as a carry.
-    logic [19:0] operand;
+    logic [7:0] operand;
+    logic [3:0] chosen;
 
     assign operand = chip[0] ? operand_odd : operand_even;
-    assign chosen[chip] = select[2*chip] ? operand[19:10] : operand[9:0];
-    assign negate[chip] = select[2*chip+1];
-    assign regenerated[chip] = chosen[chip] ^ {10{negate[chip]}};
-    assign low_part[chip] = regenerated[chip][3:0] & {4{mask[chip]}};
-    assign high_part[chip] = regenerated[chip][9:4];
-
-    // FEEDBACK CHAIN
-    assign running[chip] = {1'b0, feedback[chip]} + {1'b0, low_part[chip]} + {4'd0, negate[chip] & mask[chip]};
-    assign feedback[chip+1] = running[chip][3:0];
-
-    // SUBTRACT AND SATURATE
-    logic [3:0] old_chip;
-    logic [3:0] new_chip;
-
-    assign old_chip = old_value[4*chip +: 4];
-    assign difference[chip] = {{2{old_chip[3]}}, old_chip} - high_part[chip] - {5'd0, running[chip][4]};
-
-    always_comb begin
-      if (!difference[chip][5] && difference[chip][4:3] != 2'b00) begin
-        new_chip = 4'd7;
-      end else if (difference[chip][5] && difference[chip][4:3] != 2'b11) begin
-        new_chip = 4'd8;
-      end else begin
-        new_chip = difference[chip][3:0];
-      end
-    end
-
-    assign new_value[4*chip +: 4] = new_chip;
+    assign chosen = select[2*chip] ? operand[7:4] : operand[3:0];
+    assign negate[chip] = select[2*chip+1] & mask[chip];
+    assign low_part[chip] = {1'b0, (chosen ^ {4{negate[chip]}}) & {4{mask[chip]}}};
 
   end
 
-  assign feedback_out = feedback[8];
+  // RUNNING SUMS
+  // Each running sum is the feedback plus the low parts up to its chip, modulo 32, which is
+  // enough to tell every carry. The tree keeps every sum within three adders.
+  logic [4:0] running [8];
+  logic [4:0] pair_23;
+  logic [4:0] pair_45;
+  logic [4:0] pair_67;
+  logic [4:0] triple_46;
+  logic [4:0] quad_47;
+
+  assign running[0] = {1'b0, feedback_in} + low_part[0] + {4'd0, negate[0]};
+  assign running[1] = {1'b0, feedback_in} + low_part[0] + low_part[1] + {4'd0, negate[0]} + {4'd0, negate[1]};
+  assign pair_23 = low_part[2] + low_part[3] + {4'd0, negate[2]} + {4'd0, negate[3]};
+  assign pair_45 = low_part[4] + low_part[5] + {4'd0, negate[4]} + {4'd0, negate[5]};
+  assign pair_67 = low_part[6] + low_part[7] + {4'd0, negate[6]} + {4'd0, negate[7]};
+
+  assign running[2] = running[1] + low_part[2] + {4'd0, negate[2]};
+  assign running[3] = running[1] + pair_23;
+  assign triple_46 = pair_45 + low_part[6] + {4'd0, negate[6]};
+  assign quad_47 = pair_45 + pair_67;
+
+  assign running[4] = running[3] + low_part[4] + {4'd0, negate[4]};
+  assign running[5] = running[3] + pair_45;
+  assign running[6] = running[3] + triple_46;
+  assign running[7] = running[3] + quad_47;
+
+  for (genvar chip = 0; chip < 8; chip++) begin : g_wrap
+    assign wrap[chip] = running[chip][4];
+  end
+
+  // PASS TOTAL
+  // The total leaves the feedback out, so that the feedback loop closes on a register.
+  logic [3:0] pair_01;
+  logic [3:0] quad_03;
+
+  assign pair_01 = low_part[0][3:0] + low_part[1][3:0] + {3'd0, negate[0]} + {3'd0, negate[1]};
+  assign quad_03 = pair_01 + pair_23[3:0];
+  assign total = quad_03 + quad_47[3:0];
 
 endmodule

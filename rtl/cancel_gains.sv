@@ -18,7 +18,7 @@ module cancel_gains (
   input  logic [2:0]   delay_step,       // per slot, chip delay above the least one
   input  logic [2:0]   shift_parity,     // per slot, parity of the chip shift
   input  logic         own_phase,
-  output logic [159:0] operand
+  output logic [119:0] operand          // [antenna][pair] x {difference, base of phase 1, base of phase 0}
 );
 
   // QUANTIZED GAIN
@@ -91,8 +91,9 @@ module cancel_gains (
   end
 
   // SUMS AND DIFFERENCES
-  // The other phase takes the sum or difference of its two slots. The own phase has one slot,
-  // so both of its operands are that slot's gain.
+  // The other phase takes the sum or difference of its two slots, and the own phase the gain of
+  // its one slot as its base. The own phase never selects the difference, so both phases share
+  // one difference field.
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna_sum
     for (genvar pair = 0; pair < 2; pair++) begin : g_pair
 
@@ -108,9 +109,7 @@ module cancel_gains (
       assign difference = first - second;
       assign single = {gain[1][antenna][pair][8], gain[1][antenna][pair]};
 
-      for (genvar phase = 0; phase < 2; phase++) begin : g_phase
-        assign operand[20*(4*phase + 2*antenna + pair) +: 20] = phase == own_phase ? {single, single} : {difference, sum};
-      end
+      assign operand[30*(2*antenna + pair) +: 30] = own_phase ? {difference, single, sum} : {difference, sum, single};
 
     end
   end

@@ -1,7 +1,6 @@
-// Operand selects of one half block from the block's descrambling signs.
+// Operand selects of one half block from the half's descrambling signs.
 module cancel_signs (
-  input  logic [16:0] sign_window,    // sign of chip t - 1 of the block, for delay step 0
-  input  logic        half,
+  input  logic [8:0]  sign_window,    // signs of chips t - 1 to t + 7 of the half, for delay step 0
   input  logic [1:0]  offset,         // chip offset modulo 4
   input  logic [2:0]  delay_step,
   input  logic        own_phase,
@@ -10,21 +9,18 @@ module cancel_signs (
 
   for (genvar chip = 0; chip < 8; chip++) begin : g_chip
 
-    logic [3:0] position;
     logic [2:0] negate_i;
     logic [2:0] negate_q;
 
-    assign position = {half, chip[2:0]};
-
     for (genvar index = 0; index < 3; index++) begin : g_slot
 
-      logic [4:0] window_index;
+      logic [3:0] window_index;
       logic       sign;
       logic [1:0] rotation;
 
-      assign window_index = {1'b0, position} + 5'd1 - {4'd0, delay_step[index]};
+      assign window_index = {1'b0, chip[2:0]} + 4'd1 - {3'd0, delay_step[index]};
       assign sign = sign_window[window_index];
-      assign rotation = position[1:0] - offset - {1'b0, delay_step[index]};
+      assign rotation = chip[1:0] - offset - {1'b0, delay_step[index]};
       assign negate_i[index] = sign ^ rotation[1] ^ rotation[0];
       assign negate_q[index] = sign ^ rotation[1];
 

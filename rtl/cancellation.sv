@@ -33,34 +33,37 @@ module cancellation (
   localparam logic [8:0] BlockCount = 9'd257;
 
   // DETECTION
+  // Each of the three hypotheses h - 1, h, h + 1 is a slot, and its delay step is its chip delay
+  // above the least one of the set. Slot 0 always has the least delay.
   logic [7:0] hypothesis_q;
   logic [3:0] signature_q;
+  logic [2:1] delay_step_q;
+  logic [2:0] delay_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hypothesis_q <= 8'd0;
       signature_q <= 4'd0;
+      delay_step_q <= 2'd0;
     end else if (gain_clear) begin
       hypothesis_q <= det_hyp;
       signature_q <= det_sig;
+      delay_step_q <= {det_hyp != 8'd0, det_hyp != 8'd0 & !det_hyp[0]};
     end
   end
 
+  assign delay_step = {delay_step_q, 1'b0};
+
   logic       own_phase;
   logic [6:0] delay_min;
-  logic [7:0] delay_next;
-  logic [2:0] delay_step;
 
   assign own_phase = hypothesis_q[0];
   assign delay_min = hypothesis_q == 8'd0 ? 7'd0 : hypothesis_q[7:1] - {6'd0, !hypothesis_q[0]};
-  assign delay_next = {1'b0, hypothesis_q[7:1]} + {7'd0, hypothesis_q[0]};
-  assign delay_step[0] = 1'b0;
-  assign delay_step[1] = hypothesis_q[7:1] != delay_min;
-  assign delay_step[2] = delay_next != {1'b0, delay_min};
 
   // START
   logic [12:0] window_base;
   logic [3:0]  offset_q;
+  logic [2:0]  shift_parity_q;          // per slot, parity of the chip shift
   logic        active_q;
 
   assign window_base = window_start + {6'd0, delay_min};
@@ -68,14 +71,12 @@ module cancellation (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_q <= 4'd0;
+      shift_parity_q <= 3'd0;
     end else if (cancel_start) begin
       offset_q <= window_base[3:0];
+      shift_parity_q <= {3{window_base[0]}} ^ delay_step;
     end
   end
-
-  logic [2:0] shift_parity;
-
-  assign shift_parity = {3{offset_q[0]}} ^ delay_step;
 
   // Boundary blocks change gain segment inside the block and take one pass per chip class.
   logic [15:0] class_low;
@@ -90,11 +91,14 @@ module cancellation (
                             |class_high[7:0], |class_middle[7:0], |class_low[7:0]};
 
   // READ REQUESTS
+  // The first read only loads the code generator and is not a block of the range. It keeps
+  // the code one block ahead, so that the signs of every block are known when it returns.
   logic       read_slot_q;
   logic [8:0] read_count_q;
   logic [8:0] write_count_q;
   logic       first_read_q;
   logic       read_grant;
+  logic       block_grant;
   logic       write_grant;
   logic [8:0] read_next;
   logic [8:0] write_next;
@@ -103,8 +107,9 @@ module cancellation (
   logic       read_slot_next;
 
   assign read_grant = rd_req & rd_grant;
+  assign block_grant = read_grant & !first_read_q;
   assign write_grant = wr_req & wr_grant;
-  assign read_next = read_count_q + {8'd0, read_grant};
+  assign read_next = read_count_q + {8'd0, block_grant};
   assign write_next = write_count_q + {8'd0, write_grant};
 
   // With a boundary block in flight one fewer block is read ahead, so that its extra passes
@@ -121,7 +126,7 @@ module cancellation (
     logic [8:0] credit;
     logic       near_boundary;
 
-    assign reads = read_count_q + {8'd0, Grants[1]};
+    assign reads = read_count_q + {8'd0, Grants[1] & !first_read_q};
     assign writes = write_count_q + {8'd0, Grants[0]};
     assign credit = reads - writes;
     assign near_boundary = reads[8:6] != writes[8:6] | writes[5:0] == 6'd0;
@@ -151,27 +156,37 @@ module cancellation (
       read_count_q <= read_next;
       first_read_q <= first_read_q & !read_grant;
       rd_req <= (rd_req & !rd_grant) | raise_read;
-      rd_addr <= rd_addr + {8'd0, read_grant};
+      rd_addr <= rd_addr + {8'd0, block_grant};
     end
   end
 
   assign rd_tag = {2'b01, 4'b0000, !first_read_q, first_read_q};
 
   // PASS CONTROL
+  // A pass goes through three registers: the pass chosen next, its setup with operands and
+  // signs, and its rounding with the running sums of its chips. It executes from the last.
   logic       pass_valid_q;
   logic [8:0] pass_block_q;
   logic       pass_half_q;
   logic [1:0] pass_class_q;
   logic       pass_first_q;
   logic       pass_last_q;
+  logic       setup_valid_q;
+  logic       setup_first_q;
+  logic       setup_last_q;
+  logic       round_valid_q;
+  logic       round_first_q;
+  logic       round_last_q;
   logic [8:0] finish_count_q;
   logic       write_full_q;
   logic       execute;
   logic       last_execute;
+  logic       move_round;
   logic [8:0] finish_next;
 
-  assign execute = pass_valid_q & (!pass_first_q | !write_full_q | write_grant);
-  assign last_execute = execute & pass_last_q;
+  assign execute = round_valid_q & (!round_first_q | !write_full_q | write_grant);
+  assign last_execute = execute & round_last_q;
+  assign move_round = setup_valid_q & (!round_valid_q | execute);
   assign finish_next = finish_count_q + {8'd0, last_execute};
 
   // WRITE REQUESTS
@@ -217,9 +232,9 @@ module cancellation (
   logic       capture;
   logic [8:0] capture_next;
 
-  assign own_return = rd_valid & rd_return_tag[7:6] == 2'b01;
+  assign own_return = rd_valid & rd_return_tag[7:6] == 2'b01 & rd_return_tag[1];
   assign return_next = return_count_q + {8'd0, own_return};
-  assign pending = capture_count_q != return_next;
+  assign pending = capture_count_q != return_count_q | own_return;
   assign capture = pending & (capture_count_q < finish_count_q + 9'd2 | (capture_count_q == finish_count_q + 9'd2 & last_execute));
   assign capture_next = capture_count_q + {8'd0, capture};
 
@@ -261,10 +276,7 @@ module cancellation (
   end
 
   // SIGN WINDOWS
-  // The code generator shows the code of a returned block in the cycle after its return,
-  // so the signs of each block are taken then and kept by block number.
-  logic        control_valid_q;
-  logic [8:0]  control_count_q;
+  // The signs of a block are taken in the cycle of its return and kept by block number.
   logic [15:0] signature_pattern;
   logic [31:0] code_window;
   logic [31:0] signs;
@@ -277,23 +289,10 @@ module cancellation (
   end
 
   // The first block has no previous code block, and its earlier chips carry no gain.
-  assign code_window = {code_ahead, control_count_q == 9'd0 ? 16'd0 : code_bits};
+  assign code_window = {code_ahead, return_count_q == 9'd0 ? 16'd0 : code_bits};
   assign signs = code_window ^ {signature_pattern, signature_pattern};
   assign shifted_signs = signs >> (4'd15 - offset_q);
   assign live_window = shifted_signs[16:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      control_valid_q <= 1'b0;
-      control_count_q <= 9'd0;
-    end else if (cancel_start) begin
-      control_valid_q <= 1'b0;
-      control_count_q <= 9'd0;
-    end else begin
-      control_valid_q <= own_return;
-      control_count_q <= control_count_q + {8'd0, control_valid_q};
-    end
-  end
 
   for (genvar index = 0; index < 4; index++) begin : g_window
 
@@ -302,7 +301,7 @@ module cancellation (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (control_valid_q & control_count_q[1:0] == index),
+      .enable      (own_return & return_count_q[1:0] == index),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
     );
@@ -325,16 +324,13 @@ module cancellation (
   logic       candidate_half;
   logic [1:0] candidate_class;
   logic       candidate_last;
-  logic       window_ready;
-  logic       data_ready;
   logic       candidate_valid;
-  logic [7:0] candidate_mask;
-  logic [16:0] candidate_window;
-  logic [8:0] previous_block;
-  logic       load_setup;
+  logic       pass_ready;
+  logic       advance;
+  logic       load_pass;
 
   assign continuing = pass_valid_q & !pass_last_q;
-  assign candidate_block = continuing ? pass_block_q : finish_count_q + {8'd0, pass_valid_q};
+  assign candidate_block = continuing ? pass_block_q : pass_block_q + {8'd0, pass_valid_q};
   assign candidate_boundary = candidate_block[5:0] == 6'd0;
   assign candidate_passes = candidate_boundary ? boundary_passes : 6'b100100;
 
@@ -353,22 +349,16 @@ module cancellation (
   assign candidate_half = |chosen_pass[5:3];
   assign candidate_class = {chosen_pass[2] | chosen_pass[5], chosen_pass[1] | chosen_pass[4]};
   assign candidate_last = (later_passes & ~chosen_pass) == 6'd0;
+  assign candidate_valid = continuing | (active_q & candidate_block < BlockCount);
 
-  assign window_ready = candidate_block < control_count_q | (control_valid_q & candidate_block == control_count_q);
-  assign data_ready = candidate_block < capture_count_q | (candidate_block == capture_count_q & pending);
-  assign candidate_valid = continuing | (active_q & candidate_block < BlockCount & window_ready & data_ready);
+  // A pass moves to setup once its block is captured or being captured, and so has returned
+  // and has its signs.
+  logic window_live;
 
-  always_comb begin
-    case (candidate_class)
-      2'd0:    candidate_mask = candidate_half ? class_low[15:8] : class_low[7:0];
-      2'd1:    candidate_mask = candidate_half ? class_middle[15:8] : class_middle[7:0];
-      default: candidate_mask = candidate_boundary ? (candidate_half ? class_high[15:8] : class_high[7:0]) : 8'hFF;
-    endcase
-  end
-
-  assign candidate_window = control_valid_q & candidate_block == control_count_q ? live_window : window_store[candidate_block[1:0]];
-  assign previous_block = candidate_block - 9'd1;
-  assign load_setup = execute | !pass_valid_q;
+  assign window_live = own_return & pass_block_q == return_count_q;
+  assign pass_ready = pass_block_q < capture_count_q | (pass_block_q == capture_count_q & pending);
+  assign advance = pass_valid_q & pass_ready & (!setup_valid_q | move_round);
+  assign load_pass = advance | !pass_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,13 +368,22 @@ module cancellation (
       pass_class_q <= 2'd0;
       pass_first_q <= 1'b0;
       pass_last_q <= 1'b0;
+      setup_valid_q <= 1'b0;
+      setup_first_q <= 1'b0;
+      setup_last_q <= 1'b0;
+      round_valid_q <= 1'b0;
+      round_first_q <= 1'b0;
+      round_last_q <= 1'b0;
       finish_count_q <= 9'd0;
     end else if (cancel_start) begin
       pass_valid_q <= 1'b0;
+      pass_block_q <= 9'd0;
+      setup_valid_q <= 1'b0;
+      round_valid_q <= 1'b0;
       finish_count_q <= 9'd0;
     end else begin
       finish_count_q <= finish_next;
-      if (load_setup) begin
+      if (load_pass) begin
         pass_valid_q <= candidate_valid;
         pass_block_q <= candidate_block;
         pass_half_q <= candidate_half;
@@ -392,18 +391,48 @@ module cancellation (
         pass_first_q <= !continuing;
         pass_last_q <= candidate_last;
       end
+      if (advance) begin
+        setup_valid_q <= 1'b1;
+        setup_first_q <= pass_first_q;
+        setup_last_q <= pass_last_q;
+      end else if (move_round) begin
+        setup_valid_q <= 1'b0;
+      end
+      if (move_round) begin
+        round_valid_q <= 1'b1;
+        round_first_q <= setup_first_q;
+        round_last_q <= setup_last_q;
+      end else if (execute) begin
+        round_valid_q <= 1'b0;
+      end
     end
   end
 
   // PASS SETUP
-  logic [159:0] candidate_operand;
-  logic [63:0]  candidate_select;
-  logic [159:0] operand_q;
-  logic [63:0]  select_q;
-  logic [7:0]   mask_q;
-  logic [1:0]   source_q;
-  logic         setup_clk;
+  logic        pass_boundary;
+  logic [7:0]  pass_mask;
+  logic [16:0] pass_window;
+  logic [119:0] pass_operand;
+  logic [119:0] operand_q;
+  logic [63:0] setup_select;
+  logic [63:0] select_q;
+  logic [7:0]  mask_q;
+  logic [1:0]  source_q;                // block parity and half
+  logic        setup_clk;
 
+  assign pass_boundary = pass_block_q[5:0] == 6'd0;
+
+  always_comb begin
+    case (pass_class_q)
+      2'd0:    pass_mask = pass_half_q ? class_low[15:8] : class_low[7:0];
+      2'd1:    pass_mask = pass_half_q ? class_middle[15:8] : class_middle[7:0];
+      default: pass_mask = pass_boundary ? (pass_half_q ? class_high[15:8] : class_high[7:0]) : 8'hFF;
+    endcase
+  end
+
+  assign pass_window = window_live ? live_window : window_store[pass_block_q[1:0]];
+
+  // Outside boundary blocks every pass is of the class above the offset.
   cancel_gains u_gains (
     .clk           (clk),
     .scan_en       (scan_en),
@@ -415,48 +444,134 @@ module cancellation (
     .gain_seg      (gain_seg),
     .gain_i        (gain_i),
     .gain_q        (gain_q),
-    .segment_lower (previous_block[7:6]),
-    .segment_upper (candidate_block[7:6]),
-    .zero_lower    (candidate_block == 9'd0),
-    .zero_upper    (candidate_block == BlockCount - 9'd1),
-    .chip_class    (candidate_boundary ? candidate_class : 2'd2),
+    .segment_lower (pass_block_q[7:6] - 2'd1),
+    .segment_upper (pass_block_q[7:6]),
+    .zero_lower    (pass_block_q == 9'd0),
+    .zero_upper    (pass_block_q == BlockCount - 9'd1),
+    .chip_class    (pass_class_q),
     .delay_step    (delay_step),
-    .shift_parity  (shift_parity),
+    .shift_parity  (shift_parity_q),
     .own_phase     (own_phase),
-    .operand       (candidate_operand)
+    .operand       (pass_operand)
   );
 
   cancel_signs u_signs (
-    .sign_window (candidate_window),
-    .half        (candidate_half),
+    .sign_window (pass_half_q ? pass_window[16:8] : pass_window[8:0]),
     .offset      (offset_q[1:0]),
     .delay_step  (delay_step),
     .own_phase   (own_phase),
-    .select      (candidate_select)
+    .select      (setup_select)
   );
 
   clock_gate u_setup_gate (
     .clk         (clk),
-    .enable      (load_setup),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (setup_clk)
   );
 
   always_ff @(posedge setup_clk) begin
-    operand_q <= candidate_operand;
-    select_q <= candidate_select;
-    mask_q <= candidate_mask;
-    source_q <= {candidate_block[0], candidate_half};
+    operand_q <= pass_operand;
+    select_q <= setup_select;
+    mask_q <= pass_mask;
+    source_q <= {pass_block_q[0], pass_half_q};
+  end
+
+  // ROUNDING
+  // A pass starts from the feedback that its predecessor leaves. When the predecessor is
+  // still in the rounding register, it executes in this same cycle and adds its total, which
+  // is zero while that register is empty.
+  logic [31:0] feedback_q;
+  logic [31:0] feedback_next;
+  logic [31:0] pass_total;
+  logic [63:0] pass_wrap;
+  logic [71:0] pass_high;
+  logic [31:0] total_q;
+  logic [63:0] wrap_q;
+  logic [71:0] high_q;
+  logic [63:0] round_select_q;
+  logic [7:0]  round_mask_q;
+  logic [1:0]  round_source_q;
+  logic        round_clk;
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_feedback
+    assign feedback_next[4*chain +: 4] = feedback_q[4*chain +: 4] + total_q[4*chain +: 4];
+  end
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
+    for (genvar phase = 0; phase < 2; phase++) begin : g_phase
+      for (genvar component = 0; component < 2; component++) begin : g_component
+
+        localparam int Chain = 4*antenna + 2*phase + component;
+        localparam int Even = 30*(2*antenna + component);
+        localparam int Odd = 30*(2*antenna + 1 - component);
+
+        logic [15:0] chain_select;
+
+        for (genvar chip = 0; chip < 8; chip++) begin : g_chip
+          assign chain_select[2*chip +: 2] = select_q[8*chip + 4*phase + 2*component +: 2];
+        end
+
+        // Even chips use the pair of their own component and odd chips the other.
+        cancel_chain u_chain (
+          .operand_even ({operand_q[Even+20 +: 4], operand_q[Even+10*phase +: 4]}),
+          .operand_odd  ({operand_q[Odd+20 +: 4], operand_q[Odd+10*phase +: 4]}),
+          .select       (chain_select),
+          .mask         (mask_q),
+          .feedback_in  (feedback_next[4*Chain +: 4]),
+          .wrap         (pass_wrap[8*Chain +: 8]),
+          .total        (pass_total[4*Chain +: 4])
+        );
+
+      end
+    end
+  end
+
+  for (genvar field = 0; field < 12; field++) begin : g_high
+    assign pass_high[6*field +: 6] = operand_q[10*field+4 +: 6];
+  end
+
+  clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (move_round),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    wrap_q <= pass_wrap;
+    high_q <= pass_high;
+    round_select_q <= select_q;
+    round_mask_q <= mask_q;
+    round_source_q <= source_q;
+  end
+
+  // ERROR FEEDBACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feedback_q <= {8{4'd8}};
+      total_q <= 32'd0;
+    end else if (cancel_start) begin
+      feedback_q <= {8{4'd8}};
+      total_q <= 32'd0;
+    end else begin
+      if (execute) begin
+        feedback_q <= feedback_next;
+      end
+      if (move_round) begin
+        total_q <= pass_total;
+      end else if (execute) begin
+        total_q <= 32'd0;
+      end
+    end
   end
 
   // DATAPATH
   logic [255:0] old_data;
   logic [255:0] new_data;
-  logic [31:0]  feedback_q;
-  logic [31:0]  feedback_next;
 
   always_comb begin
-    case (source_q)
+    case (round_source_q)
       2'd0:    old_data = entry_data[0][255:0];
       2'd1:    old_data = entry_data[0][511:256];
       2'd2:    old_data = entry_data[1][255:0];
@@ -465,25 +580,12 @@ module cancellation (
   end
 
   cancel_datapath u_datapath (
-    .old_data     (old_data),
-    .operand      (operand_q),
-    .select       (select_q),
-    .mask         (mask_q),
-    .feedback_in  (feedback_q),
-    .new_data     (new_data),
-    .feedback_out (feedback_next)
+    .old_data (old_data),
+    .high     (high_q),
+    .select   (round_select_q),
+    .wrap     (wrap_q),
+    .new_data (new_data)
   );
-
-  // ERROR FEEDBACK
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      feedback_q <= {8{4'd8}};
-    end else if (cancel_start) begin
-      feedback_q <= {8{4'd8}};
-    end else if (execute) begin
-      feedback_q <= feedback_next;
-    end
-  end
 
   // WRITE DATA
   for (genvar chip = 0; chip < 16; chip++) begin : g_write
@@ -493,7 +595,7 @@ module cancellation (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (execute & source_q[0] == chip[3] & mask_q[chip % 8]),
+      .enable      (execute & round_source_q[0] == chip[3] & round_mask_q[chip % 8]),
       .test_enable (scan_en),
       .gated_clk   (chip_clk)
     );

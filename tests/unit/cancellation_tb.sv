@@ -316,6 +316,7 @@ module cancellation_tb;
     end
 
     first_block = (window + ((hypothesis == 0 ? 0 : hypothesis - 1) / 2)) / 16;
+    base_address = 9'(first_block);
     spare_block = 9'(first_block + 300);
     for (int block = 0; block < 512; block++) begin
       expected[block] = memory[block];
@@ -340,6 +341,11 @@ module cancellation_tb;
       end
     end
     repeat (2) @(negedge clk);
+
+    if (reads_granted != 258 || writes_granted != 257) begin
+      errors++;
+      $error("detection %0d: %0d reads and %0d writes, expected 258 and 257", detections, reads_granted, writes_granted);
+    end
 
     for (int block = 0; block < 512; block++) begin
       if (memory[block] !== expected[block]) begin
@@ -367,6 +373,7 @@ module cancellation_tb;
 
   // A reset in the middle of a cancellation must leave the unit idle and ready for the next one.
   task automatic reset_during_cancellation(input int hypothesis, input int window, input int delay);
+    base_address = 9'((window + (hypothesis - 1) / 2) / 16);
     @(negedge clk);
     gain_clear <= 1'b1;
     det_hyp <= 8'(hypothesis);
@@ -393,10 +400,15 @@ module cancellation_tb;
   endtask
 
   // REQUEST CHECKS
+  // A cancellation first reads block B0 once to load the code generator, then reads and
+  // writes blocks B0 to B0 + 256 in order.
   logic       held_read = 1'b0;
   logic [8:0] held_read_addr;
   logic       held_write = 1'b0;
   logic [8:0] held_write_addr;
+  logic [8:0] base_address = '0;
+  int         reads_granted = 0;
+  int         writes_granted = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -411,6 +423,30 @@ module cancellation_tb;
       if (rd_req && rd_tag[7:6] != 2'b01) begin
         $error("read tag without the cancellation user field");
         errors++;
+      end
+    end
+    if (cancel_start) begin
+      reads_granted <= 0;
+      writes_granted <= 0;
+    end else if (rst_n) begin
+      if (rd_grant) begin
+        if (reads_granted == 0 && (rd_tag[1:0] != 2'b01 || rd_addr != base_address)) begin
+          $error("first read is not the load read of block %0d", base_address);
+          errors++;
+        end
+        if (reads_granted > 0 && (rd_tag[1:0] != 2'b10 || rd_addr != 9'(base_address + reads_granted - 1))) begin
+          $error("read %0d of block %0d with tag %h, expected block %0d", reads_granted, rd_addr, rd_tag,
+                 9'(base_address + reads_granted - 1));
+          errors++;
+        end
+        reads_granted <= reads_granted + 1;
+      end
+      if (wr_grant) begin
+        if (wr_addr != 9'(base_address + writes_granted)) begin
+          $error("write %0d of block %0d, expected block %0d", writes_granted, wr_addr, 9'(base_address + writes_granted));
+          errors++;
+        end
+        writes_granted <= writes_granted + 1;
       end
     end
     held_read <= rd_req & !rd_grant;
