@@ -288,7 +288,9 @@ Subtraction
 Cancelled range
   The cancellation reads and writes blocks B0 to B0 + 256, where
   B0 = floor((W + d_min) / 16) and d_min is the least chip delay in N(h). Chips
-  of those blocks with no contribution are written back unchanged.
+  of those blocks with no contribution are written back unchanged. One more
+  read of B0 comes first and only loads the code generator, so that during
+  cancellation the code of a block is ready in the cycle that block returns.
 
 Records
 -------
@@ -388,7 +390,7 @@ L = 128, before capture stalls.
      - 4,096 + 100
    * - per detection
      - gain groups over N(h), then cancellation reading and writing 257 blocks
-     - 2 x 257 + 514 + 150
+     - 2 x 257 + 516 + 150
    * - pass 2
      - as pass 1 on the residual
      - 32,896 + 100
@@ -406,8 +408,8 @@ Lane groups
   cycle and shares one code block and one segment end.
 
 Latency
-  With four detections, the search takes 32,996 + 4,196 + 4 x 1,178 +
-  32,996 + 4,196 = 79,096 cycles before stalls. Capture writes one word per two
+  With four detections, the search takes 32,996 + 4,196 + 4 x 1,180 +
+  32,996 + 4,196 = 79,104 cycles before stalls. Capture writes one word per two
   chips, and at the fastest legal rate of one chip in 24 cycles that stalls
   the buffer for 1 cycle in 48, about 1,650 cycles over the search. The wait
   for the pair that holds the window's last chip is at most 25 cycles. The

@@ -33,6 +33,22 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the pin reset asserts asynchronously and is released through a synchronizer in each clock domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_shifter.request_toggle", "u_ring.u_registers.request_seen_q"]
+reason = "ring request and acknowledge toggles, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_shifter.request_address", "u_ring.u_shifter.request_data", "u_ring.u_shifter.request_write"]
+reason = "held stable from the request toggle until its acknowledge returns, and read on clk only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.read_data"]
+to = ["u_ring.u_shifter.ring_out"]
+reason = "held stable from the acknowledge toggle, and inserted on ring_clk only after the synchronized acknowledge"
+
 # PORTS
 # Every port is driven by a drive-4 buffer and loaded by 20 fF: about 100 um
 # of wire to a chip repeater and that repeater's input.
