@@ -13,6 +13,10 @@ LEC_VERSION := $(shell $(LEC) --version)
 
 # LAYOUT HOOKS
 export POST_DETAIL_PLACE_TCL := tools/hooks/place.tcl
+export PRE_CTS_TCL := tools/hooks/cts.tcl
+export PRE_REPAIR_TCL := tools/hooks/repair.tcl
+export PRE_ROUTE_TCL := tools/hooks/route.tcl
+export PRE_FINISH_TCL := tools/hooks/finish.tcl
 
 # SYNTHESIS
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(CONSTRAINT_FILES) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -90,4 +94,20 @@ sim:
 	    $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
 	    || { echo "$$plusargs: failed, see $$log"; exit 1; }; \
 	  echo "$$plusargs: BENCH PASS"; \
+	done
+
+# UNIT TESTBENCHES
+# Each unit testbench is built with the whole RTL and the kit's models, and
+# passes on its exit code and a line that starts with PASS.
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+
+.PHONY: unit
+unit:
+	@mkdir -p $(LOG_DIR)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  top=$$(basename $$bench .sv); \
+	  log=$(LOG_DIR)/unit/$$top.log; \
+	  $(SIM) sim +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $$bench --top $$top --seed 1 --timescale 1ns/1ps > $$log 2>&1 \
+	    && grep -q "^PASS" $$log || { echo "$$top: failed, see $$log"; tail -5 $$log; exit 1; }; \
+	  echo "$$top: $$(grep -m1 '^PASS' $$log)"; \
 	done
