@@ -41,23 +41,36 @@ CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc))
 export DESIGN_NAME RESULTS_DIR REPORTS_DIR LOG_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS \
        SLOW_LIB_FILES FAST_LIB_FILES PLACE_SITE DONT_USE_CELLS SDC_FILE SHIFT_SDC_FILE
 
-.PHONY: all synth sim early ci-flow signoff clean FORCE
+.PHONY: all synth sim early ci-flow ci function signoff clean FORCE
 all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/back.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v
 
 # CHECKS
 early: $(RESULTS_DIR)/3_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $<
+	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(RESULTS_DIR)/signoff_early
 
 ci-flow: $(RESULTS_DIR)/3_place.def
 
-signoff:
+signoff: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
+	$(MAKE) -k layout-checks
+
+# CONTINUOUS INTEGRATION
+# The sign-off command judges the RTL and its testbench, the flow runs through
+# global placement with its checks and the equivalence proof, and the early
+# sign-off holds the placed design's constraints to the limits.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out $(RESULTS_DIR)/signoff_function
+
+ci: unit function ci-flow early
 
 clean:
 	rm -rf $(RESULTS_DIR)
