@@ -47,13 +47,21 @@
     "top": "prach_detector_tb",
     "files": [
       "model/prach_model.sv",
+      "tb/ring_driver.sv",
+      "tb/detector_tester.sv",
       "tb/prach_detector_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 34,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready",
+      "+test=overrun",
+      "+test=windows",
+      "+test=hold",
+      "+test=resets",
+      "+test=ring"
     ],
     "timescale": "1ns/1ps"
   },
