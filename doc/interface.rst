@@ -78,9 +78,11 @@ Only bits 15:0 of any register are implemented, so bytes 6 and 7 of a read are
 0. A write takes effect after byte 9 has been received. A command with bits 6:5
 not zero is served but addresses no register.
 
-Frames to one copy must start at least 14 ``ring_clk`` cycles apart. A target
-frame that arrives before the previous access of this copy has completed is
-not performed and leaves with hop byte 0xC0. A first-byte flag before the tenth
+An access is launched after byte 1 of a read and after byte 9 of a write, and
+is complete 5 ``ring_clk`` cycles after its launch. Frames to one copy must
+therefore start at least 14 ``ring_clk`` cycles apart. A target frame whose
+first byte arrives before the previous access of this copy is complete is not
+performed and leaves with hop byte 0xC0. A first-byte flag before the tenth
 byte abandons the frame, and a write of an abandoned frame is not performed.
 
 Registers

@@ -582,7 +582,7 @@ Units
      - frame shifter on ``ring_clk``, handshake, register file and counters
    * - ``result_port``
      - ``u_result``
-     - 10-record FIFO, skid register, port flops
+     - 8-record FIFO, skid register, port flops
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper: ``sram_512x64``,
 ``clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``) and ``sync_cell``.
@@ -674,12 +674,16 @@ qualified by the acknowledge. The register file is on the ``clk`` side.
 Result port
 ~~~~~~~~~~~
 
-Records enter a 10-entry FIFO. A record that arrives with the FIFO full is
-dropped and counted. The output register drives ``result_data`` and
-``result_valid`` straight from flops, and a skid register behind it takes the
-record that was already on its way when ``result_ready`` fell. ``result_ready``
-drives the load enables of the output and skid registers directly. The FIFO
-sees only a registered copy of ``result_ready``.
+The port holds 10 records, the four detections and the end record of each
+pass: 8 in a FIFO, one in the skid register and one on the output flops. A
+record that arrives with all 10 held is dropped and counted.
+
+The output register drives ``result_data`` and ``result_valid`` straight from
+flops, and a skid register behind it takes the record that was already on its
+way when ``result_ready`` fell. ``result_ready`` drives the load enables of the
+output and skid registers directly. The FIFO never sees ``result_ready`` itself,
+only registered state (the skid register's valid flop), so the pin has one
+short path into the block.
 
 Test
 ----

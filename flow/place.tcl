@@ -58,6 +58,43 @@ foreach {pin flop} $pin_registers {
 }
 puts "Macro registers: [expr {[llength $pin_registers] / 2}] moved to their pins"
 
+# PORT REGISTERS
+# The west sample bus and the east port budgets leave little for wire, and the
+# chip sees the same timing in every copy only if each port register stands at
+# its pin. Global placement pulls them toward their loads, so each register or
+# clock gate that a port reaches directly moves to the core edge beside its
+# pin, and detailed placement legalizes it there.
+set core_box [$block getCoreArea]
+set port_registers 0
+foreach port [get_ports {sample_* slot_strobe result_*}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[get_property $port direction] eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if {[llength $cell] == 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set width [[$inst getMaster] getWidth]
+    if {$pin_x < [$core_box xCenter]} {
+      set x [expr {[$core_box xMin] + [ord::microns_to_dbu 5.0]}]
+    } else {
+      set x [expr {[$core_box xMax] - [ord::microns_to_dbu 5.0] - $width}]
+    }
+    set y [expr {max([$core_box yMin], min($pin_y, [$core_box yMax] - $row_height))}]
+    $inst setLocation $x $y
+    incr port_registers
+  }
+}
+puts "Port registers: $port_registers moved to their pins"
+
 # REPAIR
 # The functional constraints hold scan_en low, which keeps repair off its net.
 # It is let go for the repair so that it gets a buffer tree of its own. The

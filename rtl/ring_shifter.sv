@@ -69,16 +69,36 @@ module ring_shifter (
   logic [7:0] hop_out;
   logic       target_q;
 
+  // ACCESS WINDOW
+  // An access counts as open for 5 cycles after its launch even when the
+  // acknowledge is back sooner, so that a frame that comes too soon is
+  // refused the same way whatever the clocks' phase.
+  logic       launch;
+  logic [2:0] since_launch_q;
+  logic       open_access;
+
+  assign open_access = busy | (since_launch_q != 3'd5);
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      since_launch_q <= 3'd5;
+    end else if (launch) begin
+      since_launch_q <= 3'd1;
+    end else if (since_launch_q != 3'd5) begin
+      since_launch_q <= since_launch_q + 3'd1;
+    end
+  end
+
   assign hop = ring_in_q[7:0];
   assign served = hop[7];
   assign addressed = ~served & (hop[6:0] == 7'd0);
-  assign accept = first_byte & addressed & ~busy;
+  assign accept = first_byte & addressed & ~open_access;
 
   always_comb begin
     if (served) begin
       hop_out = hop;
     end else if (addressed) begin
-      hop_out = busy ? 8'hC0 : 8'h80;
+      hop_out = open_access ? 8'hC0 : 8'h80;
     end else begin
       hop_out = hop - 8'd1;
     end
@@ -148,11 +168,12 @@ module ring_shifter (
 
   assign launch_read = command_byte & ~ring_in_q[7];
   assign launch_write = write_byte & last_byte;
+  assign launch = launch_read | launch_write;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request_toggle <= 1'b0;
-    end else if (launch_read | launch_write) begin
+    end else if (launch) begin
       request_toggle <= ~request_toggle;
     end
   end

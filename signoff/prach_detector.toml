@@ -64,3 +64,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# DECKS
+# Over 10,000 cells a release runs the kit's main rules without the extra
+# ones, and so do we on every run, to keep a whole run near one hour.
+[decks]
+extra_rules = false
