@@ -96,12 +96,14 @@ foreach port [get_ports {sample_* slot_strobe result_*}] {
 puts "Port registers: $port_registers moved to their pins"
 
 # REPAIR
-# The functional constraints hold scan_en low, which keeps repair off its net.
-# It is let go for the repair so that it gets a buffer tree of its own. The
+# The functional constraints hold scan_en and scan_in low, which keeps repair
+# and port buffering off their nets. They are let go for the repair so that
+# scan_en gets a buffer tree of its own and every scan input a port buffer. The
 # request registers' nets also carry a scan link, which may run far, so they
 # are opened for the repair too and held again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in]
 foreach {pin flop} $pin_registers {
   if {[$pin isInputSignal]} {
     [$pin getNet] setDoNotTouch 0
@@ -113,6 +115,7 @@ foreach {pin flop} $pin_registers {
   [$pin getNet] setDoNotTouch 1
 }
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_in]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # DETAILED PLACEMENT

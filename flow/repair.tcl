@@ -15,6 +15,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# SLEW AND CAPACITANCE
+repair_electrical
+
 # SETUP
 # Setup is repaired at slow in both modes.
 repair_timing -setup

@@ -39,6 +39,7 @@ report_tns -max -digits 3
 # Setup and hold are repaired once more on the routes, and the routes of the
 # nets that changed are updated.
 global_route -start_incremental
+repair_electrical
 repair_timing -setup
 set hold_margin 0.1
 source [file join [file dirname [info script]] hold.tcl]

@@ -49,3 +49,20 @@ proc fail_stage {message} {
   puts "ERROR: $message"
   exit 1
 }
+
+# ELECTRICAL REPAIR
+# Both modes hold scan_en by case analysis, which keeps repair off its net
+# although it switches in scan shift and fans out to every clock gate and scan
+# flop. It is let go in both modes for the repair and held again after it.
+proc repair_electrical {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+  repair_design -slew_margin 10 -cap_margin 10
+  set_mode shift
+  set_case_analysis 1 [get_ports scan_en]
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+}
