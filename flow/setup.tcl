@@ -54,13 +54,16 @@ proc fail_stage {message} {
 # Both modes hold scan_en by case analysis, which keeps repair off its net
 # although it switches in scan shift and fans out to every clock gate and scan
 # flop. It is let go in both modes for the repair and held again after it.
+# The margins cover the difference between the estimates here and the
+# extracted wires of sign-off, which left a few pins 13% over the slew limit
+# at margins of 10%.
 proc repair_electrical {} {
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports scan_en]
   }
   set_mode func
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 20
   set_mode shift
   set_case_analysis 1 [get_ports scan_en]
   set_mode func
