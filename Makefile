@@ -47,6 +47,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
+include flow/views.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v

@@ -14,7 +14,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the input driver, because the
+# chip times its own driver into each arc. Only the views set timing_views.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # Every output runs to a repeater of the chip about 100 um away, so it sees
 # 17 fF of wire and the 3.5 fF input of a drive-4 buffer.
