@@ -26,22 +26,24 @@ Plan review
      - high
      - ``result_ready`` drives the load enables of the output and skid
        registers directly. The FIFO sees a registered copy.
-     - runs ``test=ready`` (ready high, then random) with a scoreboard that
-       expects each record once, and the port assertion that valid and data
-       hold while ready is low
+     - runs ``test=ready`` (ready held high) and ``test=workload`` (random
+       ready) with a scoreboard that expects each record once, and the port
+       assertion that valid and data hold while ready is low
    * - R2
      - At one valid in 16 cycles the write pointer reaches W in pass 2, after
        the overrun check had closed.
      - high
      - Valid spacing of at least 24 cycles, the check armed until the last
        pass-2 read, the schedule recounted.
-     - run ``test=rates`` (24 and 30.6 cycles clean, 12 cycles flagged)
+     - runs ``test=workload`` (30.6 cycles a chip) and ``test=windows`` (24
+       cycles) with clean records, and ``test=overrun`` (12 cycles, flagged)
    * - R3
      - Near threshold the regenerated chip is 0.36 LSB and rounds to 0, so
        cancellation removes nothing.
      - high
      - Error-feedback rounding per antenna, phase and component.
-     - ``doc/cancellation_study.txt`` and run ``test=cancel``
+     - ``doc/cancellation_study.txt`` (-24 to -3 dB) and run ``test=windows``
+       (a preamble at -15 dB, and a strong and a weak one on one signature)
    * - R4
      - SRAM input hold of up to 1.38 ns at slow is not covered by a 0.5 ns
        clock advance.
@@ -55,26 +57,29 @@ Plan review
        told from an unfinished one.
      - medium
      - An end record closes each pass, with its detection count.
-     - run ``test=counts`` (0, 1 and 4 detections, two end records a search)
+     - runs ``test=ready`` (0 and 1 detections in a pass) and
+       ``test=workload`` (4 and 4), with two end records a search
    * - R6
      - With a window offset above 898 chips every second slot is dropped.
      - medium
      - Slot records with the window start latched at the strobe. See also
        case C3.
-     - run ``test=offsets``
+     - runs ``test=workload`` (offsets 0, 898 and 899) and ``test=windows``
+       (2,000, 4,000 and 5,119), with DROPPED_STROBES read as 0
    * - R7
      - Records of two searches cannot be told apart while ready is low.
      - medium
      - A 2-bit search number in every record.
-     - run ``test=backpressure``
+     - run ``test=hold``
    * - R8
      - With three lanes a lane that crosses a block edge uses the wrong code
        block, and hypothesis 256 writes map address 512.
      - medium
      - Lane shifts count from the group's first block (0 to 16), and lanes
        past the last hypothesis are idle.
-     - ``tests/lanes3`` bench with ``LANES`` = 3, and the map-write
-       assertion in ``transform_combine``
+     - ``make lanes3`` (``LANES`` = 3, window start on a block edge,
+       preambles at hypotheses 32, 161 and 255), and the map-write assertion
+       in ``transform_combine``
    * - R9
      - Over about 640 delay gates the kit-update ECO cannot stay under 10% of
        instances changed.
@@ -94,14 +99,15 @@ Plan review
      - Capture's write width was given two ways.
      - low
      - One 64-bit word to one macro every second chip.
-     - run ``test=parity`` (window starts on both chip parities and a block
-       edge)
+     - run ``test=ready`` (window starts on both chip parities and on a block
+       edge, records bit exact)
    * - R12
      - A core reset that also cleared the register file or the ``clk`` half
        of the ring handshake would replay its own command.
      - medium
      - The core reset clears the ``clk`` datapath and sequencer only.
-     - run ``test=core_reset``
+     - run ``test=hold`` (core reset in mid-search, the next access once, the
+       configuration read back)
 
 Second review
 -------------
@@ -122,25 +128,26 @@ Second review
      - high
      - Gains are measured on h - 1, h and h + 1, and each detection is
        cancelled before the next is measured.
-     - run ``test=cancel`` (no pass-2 record on h - 1, h or h + 1 of a strong
-       preamble whose late phase carries both neighbours)
+     - ``doc/cancellation_study.txt`` (no pass-2 record on h - 1, h or h + 1
+       at any Ec/N0) and run ``test=windows``
    * - C2
      - Every 32-bit pattern was a legal detection record, so an end record
        could not be told from a detection.
      - medium
      - Energy 0 marks an end record, with the count in the hypothesis field.
        A detection has energy of at least 1 by the threshold rule.
-     - run ``test=counts``
+     - run ``test=ready`` (end records with counts 0 and 1)
    * - C3
      - With two slot records, window offsets above about 3,410 chips drop
        every third slot.
      - medium
      - Three slot records, and the offset is limited to 0 to 5,119 chips.
-     - run ``test=offsets`` (offsets 4,000 and 5,119)
+     - run ``test=windows`` (offsets 4,000 and 5,119, three records in use)
    * - C4
      - Pass-1 records may have left before an overrun in pass 2, so every
        record of the search cannot carry the flag.
      - medium
      - The flag is the search's overrun state when the record is queued, and
        the pass-2 end record gives the result for the whole search.
-     - run ``test=rates`` (12-cycle spacing)
+     - run ``test=overrun`` (pass-1 records clear, every pass-2 record
+       flagged)

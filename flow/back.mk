@@ -105,3 +105,11 @@ clock-advance-cts: $(RESULTS_DIR)/4_cts.def
 	$(CHECK_ENV) CHECK_DEF=$< $(OPENROAD) scripts/clock_advance.tcl > $(REPORTS_DIR)/4_cts_clock_advance.rpt 2>&1 \
 	  || { tail -12 $(REPORTS_DIR)/4_cts_clock_advance.rpt; exit 1; }
 	@grep -h "^u_\|^Clock advance" $(REPORTS_DIR)/4_cts_clock_advance.rpt
+
+# README PICTURE
+# doc/layout.png is generated from the final DEF by this rule and committed.
+.PHONY: layout-picture
+layout-picture: $(RESULTS_DIR)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=5.0 PICTURE_GRID=0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/layout_picture.log; exit 1; }

@@ -5,9 +5,18 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, the Metal5 straps over the macros and the TopMetal1 straps
-save_image -resolution 2.0 \
-  -display_option {Layers/* false} \
-  -display_option {Layers/Metal5 true} \
-  -display_option {Layers/TopMetal1 true} \
-  $::env(PICTURE_PNG)
+# Cells and macros, with the Metal5 straps over the macros and the TopMetal1
+# straps unless the grid is left out. The resolution is in um per pixel.
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set grid_layers {Metal5 TopMetal1}
+if {[info exists ::env(PICTURE_GRID)] && !$::env(PICTURE_GRID)} {
+  set grid_layers {}
+}
+set options [list -display_option {Layers/* false}]
+foreach layer $grid_layers {
+  lappend options -display_option [list Layers/$layer true]
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
