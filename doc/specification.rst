@@ -694,3 +694,26 @@ within each clock-gate group. No chain ends on a synchronizer's first stage.
 Every enabled register bank is clock-gated through ``clock_gate``, whose test
 enable is ``scan_en``. ``scan_out`` is tied low in the RTL and driven by the
 chains after stitching.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c08ae76``, with ``LANES`` = 2. Its netlist of
+43,805 cells (2,332,912 um2 with the macros) at 53% utilization and 3:2 gives
+the frozen outline below, which ``flow/flow.mk`` holds. Later RTL changes need
+a reason from a report, a review or a failing test, and those made by ECO go
+into ``eco/`` as patches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,589.60 x 1,735.02 um, 4.493 mm2
+   * - core
+     - 2,569.44 x 1,712.34 um, 4.400 mm2
+   * - core offset from the die origin
+     - 10.08 um, 11.34 um
+
+Floorplan, grid and clock tree are described in ``doc/floorplan.rst``.

@@ -48,6 +48,17 @@ $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &
 	$(call back_stage,flow/route.tcl,5_route)
 	@grep -h "GRT-9011\|GRT-0018\|DRT-0199\|ANT-0002" $(LOG_DIR)/5_route.log | tail -5
 
+# CLOSURE ON THE ROUTES
+CLOSE_INPUTS := $(FLOW_COMMON) flow/close.tcl flow/modes.tcl flow/hold.tcl $(PRE_CLOSE_TCL)
+
+$(RESULTS_DIR)/5_1_close.inputs: $(FLOW_LIB_FILES) FORCE
+	@mkdir -p $(@D)
+	@scripts/stage_inputs.sh $@ $(CLOSE_INPUTS) -- "$(PNR_VERSION)"
+
+$(RESULTS_DIR)/5_1_close.odb $(RESULTS_DIR)/5_1_close.def $(RESULTS_DIR)/5_1_close.v &: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_1_close.inputs
+	$(call back_stage,flow/close.tcl,5_1_close)
+	@grep -h "DRT-0199\|ANT-0002" $(LOG_DIR)/5_1_close.log | tail -3
+
 # FINAL DATABASE
 FINISH_INPUTS := $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl $(PRE_FINISH_TCL)
 
@@ -55,7 +66,7 @@ $(RESULTS_DIR)/6_final.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
 	@scripts/stage_inputs.sh $@ $(FINISH_INPUTS) -- "$(PNR_VERSION)"
 
-$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/6_final.inputs
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_1_close.odb $(RESULTS_DIR)/6_final.inputs
 	$(call back_stage,flow/finish.tcl,6_final)
 
 # GDS

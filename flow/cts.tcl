@@ -53,11 +53,14 @@ puts "SRAM clock pins: [llength $sram_clock_pins] taken off the tree"
 
 # REGISTER TREES
 # The kit's Liberty allows a fanout of 8, on clock nets too. The list leaves
-# out the drive-16 cells, which a later kit update removes.
+# out the drive-16 cells, which a later kit update removes. A leaf cluster
+# spans at most 50 um, because a wider one behind a clock gate in
+# cancellation left one register pin at 165 ps of slew at typical, against
+# the limit of 150.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 \
-  -sink_clustering_size 8 -apply_ndr none
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -apply_ndr none
 report_cts
 
 # SMALL TREES

@@ -29,6 +29,11 @@ export CORE_ASPECT_RATIO := 0.666667
 export CORE_MARGIN := 10
 export MACRO_PLACE_HALO := 15.36 7.56
 
+# The outline was frozen with the RTL, from the netlist of the frozen RTL at
+# 53% utilization. The floorplan takes it as it is from here on.
+export DIE_AREA := 0.00 0.00 2589.60 1735.02
+export CORE_AREA := 10.08 11.34 2579.52 1723.68
+
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(POST_FLOORPLAN_TCL)
 
 $(RESULTS_DIR)/2_floorplan.inputs: $(FLOW_LIB_FILES) FORCE

@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(RESULTS_DIR)/5_route.odb
+
+# HOOK
+# The stage's hook comes first, because it may name messages that the
+# stage lets pass.
+stage_hook PRE_CLOSE_TCL
+
+source [file join [file dirname [info script]] modes.tcl]
+
+# SIGN-OFF PARASITICS
+# The kit's extraction rules are nominal. Sign-off times the slow corner with
+# their capacitance times 1.12 and the fast one times 0.88, which left a few
+# paths short that the routed estimate had passed. The routed block is
+# extracted once, and each corner reads the nominal result scaled as sign-off
+# scales it.
+proc scale_spef {source target factor} {
+  set in [open $source r]
+  set out [open $target w]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match "\*D_NET *" $line]} {
+      set fields [split $line " "]
+      lset fields end [expr {[lindex $fields end] * $factor}]
+      set line [join $fields " "]
+    } elseif {[string match "\*CAP*" $line] || [string match "\*RES*" $line] || [string match "\*CONN*" $line]} {
+      set section [string trim $line]
+    } elseif {$section eq "*CAP" && [regexp {^\d+ } $line]} {
+      set fields [split $line " "]
+      lset fields end [expr {[lindex $fields end] * $factor}]
+      set line [join $fields " "]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+proc read_signoff_parasitics {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set nominal $::env(RESULTS_DIR)/5_1_close_nominal.spef
+  write_spef $nominal
+  scale_spef $nominal $::env(RESULTS_DIR)/5_1_close_slow.spef 1.12
+  scale_spef $nominal $::env(RESULTS_DIR)/5_1_close_fast.spef 0.88
+  # Every scene takes the slow parasitics first, so that the scan shift
+  # scenes are annotated too, and the fast corner then takes its own.
+  read_spef $::env(RESULTS_DIR)/5_1_close_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_1_close_fast.spef
+  file delete $nominal $::env(RESULTS_DIR)/5_1_close_slow.spef $::env(RESULTS_DIR)/5_1_close_fast.spef
+  foreach scene {slow fast shift_slow shift_fast} {
+    puts "Slack in scene $scene, setup and hold:"
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+read_signoff_parasitics
+
+# REPAIR ON THE ROUTES
+# Slew, setup and hold are repaired against those parasitics, and only the
+# nets that change are routed again.
+global_route -start_incremental
+repair_electrical
+repair_timing -setup -setup_margin 0.05
+set hold_margin 0.05
+source [file join [file dirname [info script]] hold.tcl]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -guide_file $::env(RESULTS_DIR)/route.guide
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_1_close_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_1_close_antennas.rpt
+
+write_stage 5_1_close
+
+read_signoff_parasitics
