@@ -16,6 +16,7 @@ export POST_DETAIL_PLACE_TCL := tools/hooks/place.tcl
 export PRE_CTS_TCL := tools/hooks/cts.tcl
 export PRE_REPAIR_TCL := tools/hooks/repair.tcl
 export PRE_ROUTE_TCL := tools/hooks/route.tcl
+export PRE_CLOSE_TCL := tools/hooks/close.tcl
 export PRE_FINISH_TCL := tools/hooks/finish.tcl
 
 # SYNTHESIS
