@@ -374,7 +374,7 @@ Search sequence
 ---------------
 
 A search runs these steps. The numbers are cycles for ``LANES`` = 2 and
-L = 128, before capture stalls.
+L = 128, before capture stalls, and each step takes at most the cycles given.
 
 .. list-table::
    :header-rows: 1
