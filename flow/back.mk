@@ -121,6 +121,6 @@ clock-advance-cts: $(RESULTS_DIR)/4_cts.def
 # doc/layout.png is generated from the final DEF by this rule and committed.
 .PHONY: layout-picture
 layout-picture: $(RESULTS_DIR)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=5.0 PICTURE_GRID=0 \
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=5.0 PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/layout_picture.log; exit 1; }

@@ -27,3 +27,34 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 
      - 0.79
      - ``r01_first_synthesis.rst``
+   * - R02
+     - b7a7192
+     - GDS, trial sign-off
+     - +0.118
+     - 0
+     - +0.006
+     - none
+     - 0
+     - 1.032
+     - ``r02_first_route.rst``
+   * - R03
+     - 9dd1531
+     - GDS, sign-off stopped at 19 min
+     - met
+     - 0
+     - met
+     - none
+     - 0 (router)
+     - 
+     - ``r03_electrical.rst``
+   * - R05
+     - c08ae76
+     - GDS, sign-off stopped at 22 min
+     - -0.029
+     - -0.055
+     - met
+     - none
+     - 0 (router)
+     - 
+     - ``r05_routed_closure.rst``
+
