@@ -110,37 +110,9 @@ Ports
      - 8 each
      - ``shift`` only
 
-``doc/interface.rst`` gives the transfer rules at each port and the outcome
-wherever requests meet on one resource.
-
-Sample format
--------------
-
-One ``sample_valid`` carries one chip. ``sample_data`` holds four bytes, each a
-complex sample with 4-bit two's complement I in the low nibble and Q in the high
-nibble.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - antenna
-     - phase
-   * - 7:0
-     - 0
-     - on-time (phase 0)
-   * - 15:8
-     - 0
-     - half-chip late (phase 1)
-   * - 23:16
-     - 1
-     - on-time (phase 0)
-   * - 31:24
-     - 1
-     - half-chip late (phase 1)
-
-``sample_valid`` may be high at most once in any 24 consecutive cycles. The
-front end delivers a chip every 30.6 cycles on average (3.84 Mchip/s).
+``doc/interface.rst`` gives the sample and record formats, the registers, the
+transfer rules at each port and the outcome wherever requests meet on one
+resource.
 
 Sample buffer
 -------------
@@ -213,7 +185,7 @@ Transform
   component fits 15 bits signed.
 
 Magnitude
-  m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1), with I and Q the components of X.
+  m = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1), with I and Q the components of X.
 
 Energy
   E[h][s] = min(65535, sum over g = 0..3 and a = 0..1 of m). The unsaturated
@@ -292,55 +264,6 @@ Cancelled range
   read of B0 comes first and only loads the code generator, so that during
   cancellation the code of a block is ready in the cycle that block returns.
 
-Records
--------
-
-Every record is 32 bits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - field
-     - detection record
-     - end record
-   * - 31
-     - overrun
-     - the search's overrun state when the record was queued
-     - the same
-   * - 30:29
-     - search
-     - search number, modulo 4
-     - the same
-   * - 28
-     - pass
-     - 0 for pass 1, 1 for pass 2
-     - the same
-   * - 27:24
-     - signature
-     - s
-     - 0
-   * - 23:16
-     - hypothesis
-     - h
-     - number of detections of the pass (0 to 4)
-   * - 15:0
-     - energy
-     - E[h][s], at least 1
-     - 0
-
-Energy 0 marks an end record, since a detection always has energy of at least
-1. Each pass queues its detection records in rank order and then its end
-record, so each search gives exactly two end records. The count in an end
-record is the number of detections that the pass found, whether or not the
-result FIFO took them. The overrun bit of a record is fixed when the record is
-queued and never changes afterwards. The pass-2 end record is queued after the
-overrun check has closed, so its overrun bit gives the result for the whole
-search.
-
-The first search after reset has search number 0, and each search that starts
-takes the next number.
-
 Slot records and windows
 ------------------------
 
@@ -400,9 +323,9 @@ L = 128, before capture stalls, and each step takes at most the cycles given.
 
 Lane groups
   In a pass, group g assigns hypothesis h = LANES g + l to lane l, which is
-  idle when h >= 2L. For gain measurement, the hypotheses of N(h) in ascending
-  order fill the lanes of ceil(|N(h)| / LANES) groups. A group with first chip
-  delay d_f reads blocks B to B + 256, B = floor((W + d_f) / 16) mod 512. Lane
+  idle when h >= 2L. For gain measurement, the n hypotheses of N(h) in
+  ascending order fill the lanes of ceil(n / LANES) groups. A group with first
+  chip delay d_f reads blocks B to B + 256, B = floor((W + d_f) / 16) mod 512. Lane
   l shifts its phase's chips by W + d_l - 16 B, which lies in 0 to 16 for up
   to three lanes, so every lane of a group meets preamble block j in the same
   cycle and shares one code block and one segment end.
@@ -423,95 +346,6 @@ Buffer margin
   holds 4,223 chips, so capture reaches W + 7,593 at most, below the overrun
   mark of W + 8,161 at the earliest. At one chip in 12 cycles, capture reaches
   the mark in about 47,000 cycles and the search is flagged.
-
-Registers
----------
-
-Registers are 32 bits and are reached over the ring (see ``doc/interface.rst``).
-Unused bits read 0. Writes to read-only or unused addresses are ignored.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - content
-   * - 0x00
-     - CONTROL
-     - RW
-     - 0
-     - bit 0 ENABLE, bit 1 CORE_RESET (writing 1 starts a core reset, reads 0)
-   * - 0x01
-     - THRESHOLD
-     - RW
-     - 0x0200
-     - bits 15:0, u8.8
-   * - 0x02
-     - WINDOW_OFFSET
-     - RW
-     - 0
-     - bits 12:0, chips; a write above 5119 stores 5119
-   * - 0x03
-     - WINDOW_LENGTH
-     - RW
-     - 128
-     - bits 7:0, chip delays searched; a write stores min(max(value, 1), 128)
-   * - 0x04
-     - CODE_NUMBER
-     - RW
-     - 0
-     - bits 12:0
-   * - 0x05
-     - SIGNATURE_MASK
-     - RW
-     - 0xFFFF
-     - bit s enables signature s
-   * - 0x06
-     - STATUS
-     - RO
-     - 0
-     - bit 0 search active, bits 2:1 slot records in use, bit 3 core reset
-       active, bits 5:4 number of the next search
-   * - 0x07
-     - CHIP_COUNT
-     - RO
-     - 0
-     - bits 12:0, capture pointer
-   * - 0x08
-     - SEARCHES
-     - RO
-     - 0
-     - bits 15:0, searches ended
-   * - 0x09
-     - DETECTIONS_1
-     - RO
-     - 0
-     - bits 15:0, detections found in pass 1
-   * - 0x0A
-     - DETECTIONS_2
-     - RO
-     - 0
-     - bits 15:0, detections found in pass 2
-   * - 0x0B
-     - DROPPED_STROBES
-     - RO
-     - 0
-     - bits 15:0
-   * - 0x0C
-     - OVERRUNS
-     - RO
-     - 0
-     - bits 15:0, searches whose overrun state was set
-   * - 0x0D
-     - DROPPED_RECORDS
-     - RO
-     - 0
-     - bits 15:0, records lost because the result FIFO was full
-
-Counters wrap at 65,536. The register file and the counters are cleared only by
-``rst_n``. CHIP_COUNT and STATUS follow the ``clk`` datapath.
 
 Resets
 ------
