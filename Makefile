@@ -66,7 +66,7 @@ signoff: $(RESULTS_DIR)/6_final.gds
 # The sign-off command judges the RTL and its testbench, the flow runs through
 # global placement with its checks and the equivalence proof, and the early
 # sign-off holds the placed design's constraints to the limits.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out $(RESULTS_DIR)/signoff_function
