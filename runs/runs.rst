@@ -57,4 +57,13 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0 (router)
      - 
      - ``r05_routed_closure.rst``
-
+   * - R06
+     - 1fc3a25
+     - GDS, whole sign-off
+     - met
+     - 0
+     - met
+     - none
+     - 0 (router)
+     - 
+     - ``r06_signoff.rst``
