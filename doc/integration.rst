@@ -10,8 +10,9 @@ uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 
 Unless a figure names another source, the figures here come from the layout
 built on commit 2d1ac8a, read from its final DEF, from ``make layout-checks``
-and from ``make views``. The outline is not frozen until RTL freeze, so the
-outline, pin and strap figures must be read again from the views after it.
+and from ``make views``. The outline has since been frozen with the RTL at the
+same size, so the outline and pin figures hold. Insertion delays and skew of
+the later layout of run R06 are in ``runs/r06_signoff.rst``.
 
 Outline and pins
 ----------------
