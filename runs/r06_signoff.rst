@@ -21,7 +21,7 @@ buffers along the reset net to 10,000 flops instead of building a tree, and
 only the timing repair after the clock tree takes it to a positive slack.
 A reset tree built at placement is the better answer and is open.
 
-Sign-off results (checks that had finished when this record was written):
+Sign-off results:
 
 .. code-block:: text
 
@@ -33,6 +33,12 @@ Sign-off results (checks that had finished when this record was written):
    PASS  coverage     3 of 3 items passed
    PASS  gatesim      14 of 14 items passed
    PASS  equiv, rtl, crossings, structure, routing, antenna, grid, macros, placement, power
+   PASS  ir           2 of 2 items passed   (ir_drop_pct 0.127)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   ERROR record       runs/signoff.csv has no row for prach_detector: run once with --record, and commit it
+   figures: setup_slack_ns=0.38152 hold_slack_ns=0.085593 power_mw=44.824 cell_area_um2=1.0867e+06
+   SIGNOFF FAIL prach_detector (not signed off): 28 passed; failed: electrical, record
 
 The one failing pin drives the read bus from a read register of the south
 row to the lanes. The closure stage's own extraction had it under 300 fF, so
