@@ -64,6 +64,6 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - met
      - none
-     - 0 (router)
-     - 
+     - 0
+     - 1.087
      - ``r06_signoff.rst``
