@@ -63,3 +63,16 @@ The project's layout checks on the same layout:
      - nothing drawn
    * - delay gates and drive-16 cells
      - 149 and 7 (limits 300 and 150)
+
+A second whole run on the same layout at commit ``474dffb``, with the failing
+pin in ``signoff/pending`` and ``--record``, wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN prach_detector (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The scan flush of this netlist (``make scan-flush``) passed on the seven
+``clk`` chains and failed on the ``ring_clk`` chain: a single marker leaves it
+after 72 shifts, but a random pattern comes out one shift later, so 255 of its
+bits are wrong. The cause is not found yet.
