@@ -5,6 +5,7 @@ module scan_flush_tb;
   localparam int CHAINS = 8;
   localparam int LONGEST = 2000;
   localparam int PATTERN = 64;
+  localparam int SHOWN = 4;  // mismatches printed per chain
 
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
@@ -39,13 +40,18 @@ module scan_flush_tb;
   always #20 ring_clk = ~ring_clk;
 
   int unsigned length [CHAINS];
+  int unsigned wrong [CHAINS];
   logic [PATTERN-1:0] pattern [CHAINS];
+  int netlist_flops = -1;
+  int chained_flops = 0;
   int errors = 0;
 
+  // scan_out is read 1 ns after the rising edge, after the flops' clock-to-output delay
   task automatic shift(input logic [7:0] value);
     @(negedge clk);
     scan_in = value;
     @(posedge clk);
+    #1;
   endtask
 
   initial begin
@@ -59,52 +65,65 @@ module scan_flush_tb;
     end
 
     // CHAIN LENGTHS
-    // A single 1 enters every chain and its delay to scan_out is the length.
+    // A single 1 enters every chain on the first shift. The shift that brings
+    // it to scan_out is the chain's length in flops.
     for (int chain = 0; chain < CHAINS; chain++) length[chain] = 0;
-    shift(8'hFF);
-    for (int cycle = 1; cycle <= LONGEST; cycle++) begin
-      shift(8'h00);
-      #1;
+    for (int count = 1; count <= LONGEST; count++) begin
+      shift(count == 1 ? 8'hFF : 8'h00);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (scan_out[chain] === 1'b1 && length[chain] == 0) length[chain] = cycle;
+        if (scan_out[chain] === 1'b1 && length[chain] == 0) length[chain] = count;
       end
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: marker out after %0d shifts", chain, length[chain]);
       if (length[chain] == 0) begin
         $error("chain %0d never shows the marker", chain);
         errors++;
       end
+      chained_flops += length[chain];
     end
 
     // PATTERN
-    // A random pattern must come out of each chain exactly length cycles later.
-    for (int chain = 0; chain < CHAINS; chain++) pattern[chain] = {$urandom, $urandom};
-    fork
-      begin
-        for (int bit_index = 0; bit_index < PATTERN; bit_index++) begin
-          logic [7:0] value;
-          for (int chain = 0; chain < CHAINS; chain++) value[chain] = pattern[chain][bit_index];
-          shift(value);
-        end
-        repeat (LONGEST) shift(8'h00);
-      end
-      begin
-        for (int cycle = 0; cycle < PATTERN + LONGEST; cycle++) begin
-          @(posedge clk);
-          #1;
-          for (int chain = 0; chain < CHAINS; chain++) begin
-            if (length[chain] != 0 && cycle >= length[chain] - 1 && cycle < length[chain] - 1 + PATTERN) begin
-              if (scan_out[chain] !== pattern[chain][cycle - (length[chain] - 1)]) begin
-                if (errors < 20) $error("chain %0d bit %0d: %b, expected %b", chain, cycle - (length[chain] - 1),
-                                        scan_out[chain], pattern[chain][cycle - (length[chain] - 1)]);
-                errors++;
-              end
-            end
+    // Bit b enters on shift b + 1 and must leave on shift b + length. Both
+    // counts start on the entering shift, because a count that starts one
+    // shift later for the marker makes every chain look one shift late.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      pattern[chain] = {$urandom, $urandom};
+      wrong[chain] = 0;
+    end
+    for (int count = 1; count <= PATTERN + LONGEST; count++) begin
+      logic [7:0] value;
+      for (int chain = 0; chain < CHAINS; chain++) value[chain] = count <= PATTERN ? pattern[chain][count - 1] : 1'b0;
+      shift(value);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int bit_index;
+        bit_index = count - int'(length[chain]);
+        if (length[chain] != 0 && bit_index >= 0 && bit_index < PATTERN) begin
+          if (scan_out[chain] !== pattern[chain][bit_index]) begin
+            if (wrong[chain] < SHOWN) $error("chain %0d bit %0d: %b, expected %b", chain, bit_index, scan_out[chain],
+                                             pattern[chain][bit_index]);
+            wrong[chain]++;
+            errors++;
           end
         end
       end
-    join
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] == 0) $display("chain %0d: broken", chain);
+      else $display("chain %0d: %0d flops, %0d of %0d pattern bits wrong", chain, length[chain], wrong[chain], PATTERN);
+    end
+
+    // FLOP COUNT
+    // Every flop and latch outside the clock gates must sit on a chain. A flop
+    // cut out of its chain, or caught in a loop of scan links, is seen nowhere
+    // else, because the chain around it still shifts cleanly.
+    if (!$value$plusargs("flops=%d", netlist_flops)) begin
+      $error("no flop count of the netlist given (+flops=N)");
+      errors++;
+    end else if (chained_flops != netlist_flops) begin
+      $error("%0d flops in the netlist, %0d on the chains", netlist_flops, chained_flops);
+      errors++;
+    end
+    $display("chains hold %0d flops, the netlist %0d", chained_flops, netlist_flops);
 
     if (errors == 0) $display("SCAN PASS");
     else $display("SCAN FAIL with %0d errors", errors);
