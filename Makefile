@@ -60,7 +60,7 @@ ci-flow: $(RESULTS_DIR)/3_place.def
 
 signoff: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
-	$(MAKE) -k layout-checks scan-flush
+	$(MAKE) -k layout-checks scan-flush four-state-reset
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the RTL and its testbench, the flow runs through
