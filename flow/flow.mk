@@ -48,7 +48,7 @@ $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(RESULTS_DIR)/
 # PLACEMENT
 export PLACE_DENSITY := 0.60
 
-PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(POST_DETAIL_PLACE_TCL)
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_shift.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(POST_DETAIL_PLACE_TCL)
 
 $(RESULTS_DIR)/3_place.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
@@ -56,6 +56,9 @@ $(RESULTS_DIR)/3_place.inputs: $(FLOW_LIB_FILES) FORCE
 
 $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/3_place.inputs
 	$(call run_stage,flow/place.tcl,3_place)
+	$(FLOW_ENV) $(PNR) flow/place_shift.tcl > $(LOG_DIR)/3_place_shift.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/3_place_shift.log; rm -f $(RESULTS_DIR)/3_place.odb; exit 1; }
+	@grep -h "^worst slack" $(LOG_DIR)/3_place_shift.log | sed "s/^/Shift mode at placement: /"
 
 # ROUTING
 export MIN_ROUTING_LAYER := Metal2

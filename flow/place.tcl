@@ -29,12 +29,42 @@ foreach macro [$block getInsts] {
   }
 }
 
+# CONSTANT NETS
+# Timed placement buffers the nets of the tie cells for fanout, which left
+# 1,900 buffers and inverters carrying constants to the registers without a
+# reset. Those nets are held through placement, and the repair below gives
+# them tie cells near their loads instead.
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend tie_nets $net
+      }
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
+# The chains take their scan inputs from the tie nets, which are let go for
+# the stitching alone.
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
 source [file join [file dirname [info script]] scan_stitch.tcl]
-global_placement -incremental -density $::env(PLACE_DENSITY)
+set tie_nets [lmap net $tie_nets {expr {[llength [$net getITerms]] > 1 ? $net : [continue]}}]
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+# Timed placement sizes up some wrapper registers, which fills their strips
+# beside the macros past the target density, so the incremental pass is
+# given three points more.
+global_placement -incremental -density [expr {$::env(PLACE_DENSITY) + 0.03}]
 
 # MACRO REGISTERS
 # Global placement keeps each wrapper's registers in the strip at its macro,
@@ -95,6 +125,16 @@ foreach port [get_ports {sample_* slot_strobe result_*}] {
 }
 puts "Port registers: $port_registers moved to their pins"
 
+# The macro registers are legalized first and held while the tie cells and
+# buffers of the repair are legalized round them, which otherwise pushed one
+# read register 30.2 um from its pin.
+detailed_placement
+foreach {pin flop} $pin_registers {
+  $flop setPlacementStatus FIRM
+}
+
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # REPAIR
 # The functional constraints hold scan_en and scan_in low, which keeps repair
 # and port buffering off their nets. They are let go for the repair so that
@@ -109,6 +149,9 @@ foreach {pin flop} $pin_registers {
     [$pin getNet] setDoNotTouch 0
   }
 }
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
 buffer_ports -inputs -outputs
 repair_design
 foreach {pin flop} $pin_registers {
@@ -121,6 +164,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+foreach {pin flop} $pin_registers {
+  $flop setPlacementStatus PLACED
+}
 
 # CHECKS
 check_constraints 3_place
@@ -135,3 +181,4 @@ report_checks -path_delay max -corner slow -digits 3
 
 stage_hook POST_DETAIL_PLACE_TCL
 write_stage 3_place
+
