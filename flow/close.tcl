@@ -74,7 +74,30 @@ check_placement -verbose
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_1_close_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_close_antennas.rpt
+read_signoff_parasitics
+
+# LATE ELECTRICAL REPAIR
+# The router reroutes the nets round its congestion too, and can lengthen a
+# net that the repair had passed (in run R06 one read-bus register output
+# came out at 330 fF against 300). Up to two more rounds repair what is still
+# over a limit on the new routes.
+for {set round 0} {$round < 2} {incr round} {
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                        + [sta::max_fanout_violation_count]}]
+  puts "Electrical violations after routing: $violations"
+  if {$violations == 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_electrical
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -guide_file $::env(RESULTS_DIR)/route.guide
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_1_close_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/5_1_close_antennas.rpt
+  read_signoff_parasitics
+}
 
 write_stage 5_1_close
-
-read_signoff_parasitics
