@@ -51,20 +51,13 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
-# The chains take their scan inputs from the tie nets, which are let go for
-# the stitching alone.
+# The stitching takes the scan inputs off the tie nets, so these are let go
+# here. No global placement follows, which would pull the chains' flops
+# together and crowd the strips at the macro pins.
 foreach net $tie_nets {
   $net setDoNotTouch 0
 }
 source [file join [file dirname [info script]] scan_stitch.tcl]
-set tie_nets [lmap net $tie_nets {expr {[llength [$net getITerms]] > 1 ? $net : [continue]}}]
-foreach net $tie_nets {
-  $net setDoNotTouch 1
-}
-# Timed placement sizes up some wrapper registers, which fills their strips
-# beside the macros past the target density, so the incremental pass is
-# given three points more.
-global_placement -incremental -density [expr {$::env(PLACE_DENSITY) + 0.03}]
 
 # MACRO REGISTERS
 # Global placement keeps each wrapper's registers in the strip at its macro,
@@ -126,8 +119,8 @@ foreach port [get_ports {sample_* slot_strobe result_*}] {
 puts "Port registers: $port_registers moved to their pins"
 
 # The macro registers are legalized first and held while the tie cells and
-# buffers of the repair are legalized round them, which otherwise pushed one
-# read register 30.2 um from its pin.
+# buffers of the repair are legalized round them, so that these never push
+# a register away from its pin.
 detailed_placement
 foreach {pin flop} $pin_registers {
   $flop setPlacementStatus FIRM
@@ -148,9 +141,6 @@ foreach {pin flop} $pin_registers {
   if {[$pin isInputSignal]} {
     [$pin getNet] setDoNotTouch 0
   }
-}
-foreach net $tie_nets {
-  $net setDoNotTouch 0
 }
 buffer_ports -inputs -outputs
 repair_design
