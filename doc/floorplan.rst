@@ -343,6 +343,26 @@ Clock plan
 - The port flops of the east port sit within 300 ps of the mean clock arrival
   at the registers, because the port budgets count from that mean.
 
+Resets and tie cells
+--------------------
+
+About 9,200 registers have no reset, and their reset pins are tied high. The
+tie cells' nets are held while the placer runs, because timed placement
+buffers them for fanout like any other net. The repair after placement then
+gives each small group of registers a tie cell beside it (about 3,200 in all),
+and no buffer carries a constant.
+
+Three resets reach many registers: the core reset (about 990 registers), the
+``clk`` domain's synchronized reset (about 190) and the ring reset (about 70).
+Once the registers have reached their final places, the buffers that
+synthesis and placement put on these nets are taken out, and each net is
+rebuilt as a tree by location. The loads are split into groups of eight, the
+kit's fanout limit, by halving each set across its longer side, each group is
+driven by a buffer at its centre, and the buffers are grouped the same way
+until the driver sees eight or fewer. The core reset then takes three levels
+and arrives with more than 1.5 ns of recovery slack at placement, where the
+repair's own slew buffering had left a chain of about 40 buffers.
+
 Scan
 ----
 
@@ -398,6 +418,27 @@ cells, and the check fails on it in seven of its nine parts.
 gates and drive-16 cells that the kit update removes, on a DEF or a database.
 It fails above 300 delay gates or 150 drive-16 cells, and ``BANNED_LIMITS``
 sets other limits (0 0 for the ECO). The placed design holds none of them.
+
+``make scan-flush`` shifts the final netlist in the simulator with
+``scan_en`` and ``test_mode`` high and both clocks at 40 ns. A single marker
+gives each chain's length, a random 64-bit pattern must then leave every
+chain exactly that many shifts after it enters, and the chains together must
+hold every flop of the netlist. The kit's scan flop models are replaced by
+copies with a 0.1 ns clock-to-output delay, because in a zero-delay netlist a
+flop behind a deeper branch of the tree would otherwise take its neighbour's
+new value. ``tests/scan/scan_fault.sh`` writes a copy of the netlist with one
+scan enable tied low or two scan inputs swapped, and the flush fails on
+either.
+
+``make four-state-reset`` runs the final netlist from an unknown state. The
+reset is held for its minimum length of 100 ns with both clocks running,
+``result_valid`` and ``ring_out`` must be 0 during reset and known in every
+cycle for 2,000 ``clk`` and 340 ``ring_clk`` cycles after it, and a read of
+each register over the ring brings the ring's own flops to ``ring_out``.
+``tests/cases/reset_skid_valid_unreset.sed`` leaves the result port's skid
+register without its reset, and the run then fails. The ``clk`` side stays
+idle in this run, so a search register left without reset is only seen if
+it reaches the result port.
 
 Open points
 -----------
