@@ -36,6 +36,27 @@ foreach macro [$block getInsts] {
 }
 puts "Macro registers: $macro_registers held in place"
 
+# PORT REGISTERS
+# The registers and clock gates at the east and west ports are held at their
+# pins the same way. The tree builder otherwise pulled the result port's
+# skid clock gate 128 um toward its registers, 155 um from its pin.
+set port_registers 0
+foreach port [get_ports {sample_* slot_strobe result_*}] {
+  if {[get_property $port direction] eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if {[llength $cell] > 0} {
+      [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
+      incr port_registers
+    }
+  }
+}
+puts "Port registers: $port_registers held in place"
+
 # SRAM CLOCK PINS
 # The macros' clock pins leave the clock net while the register tree is
 # built, and hang on a short branch of their own afterwards. The tree builder
