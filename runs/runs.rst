@@ -67,3 +67,23 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.087
      - ``r06_signoff.rst``
+   * - R07
+     - 706098e
+     - GDS, project checks
+     - +1.26 (flow)
+     - 0
+     - met
+     - none
+     - 0 (router)
+     - 
+     - ``r07_reset_trees.rst``
+   * - R08
+     - 95cdd64
+     - GDS, whole sign-off (PASS)
+     - +0.675
+     - 0
+     - +0.096
+     - none
+     - 0
+     - 1.081
+     - ``r08_signoff.rst``
