@@ -12,7 +12,7 @@ Unless a figure names another source, the figures here come from the layout
 built on commit 2d1ac8a, read from its final DEF, from ``make layout-checks``
 and from ``make views``. The outline has since been frozen with the RTL at the
 same size, so the outline and pin figures hold. Insertion delays and skew of
-the later layout of run R06 are in ``runs/r06_signoff.rst``.
+the signed-off layout of run R09 are in ``runs/r09_signoff.rst``.
 
 Outline and pins
 ----------------

@@ -87,3 +87,13 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.081
      - ``r08_signoff.rst``
+   * - R09
+     - 82a283d
+     - GDS, whole sign-off (PASS)
+     - +0.722
+     - 0
+     - +0.095
+     - none
+     - 0
+     - 1.089
+     - ``r09_signoff.rst``
