@@ -48,7 +48,7 @@ $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(RESULTS_DIR)/
 # PLACEMENT
 export PLACE_DENSITY := 0.60
 
-PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_shift.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(POST_DETAIL_PLACE_TCL)
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_shift.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(POST_DETAIL_PLACE_TCL) $(POST_PLACE_SHIFT_TCL)
 
 $(RESULTS_DIR)/3_place.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)

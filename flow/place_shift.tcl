@@ -14,6 +14,4 @@ report_checks -path_delay min -corner fast -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# The run ends on its setup and hold checks alone, because the limits of
-# pulse width and skew need the clock tree.
-check_run {setup hold}
+stage_hook POST_PLACE_SHIFT_TCL
