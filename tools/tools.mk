@@ -13,6 +13,7 @@ LEC_VERSION := $(shell $(LEC) --version)
 
 # LAYOUT HOOKS
 export POST_DETAIL_PLACE_TCL := tools/hooks/place.tcl
+export POST_PLACE_SHIFT_TCL := tools/hooks/place_shift.tcl
 export PRE_CTS_TCL := tools/hooks/cts.tcl
 export PRE_REPAIR_TCL := tools/hooks/repair.tcl
 export PRE_ROUTE_TCL := tools/hooks/route.tcl
