@@ -146,20 +146,22 @@ cancellation-study:
 # netlist in the simulator. The kit's scan flop models give way to our own
 # with a clock-to-output delay, so the kit's model file is filtered of them.
 # The testbench also gets the netlist's count of flops and latches outside the
-# clock gates, which the chains must hold between them.
+# clock gates, which the chains must hold between them. NETLIST_CHECK_DIR
+# names the results folder whose final netlist both runs take.
 SCAN_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
+NETLIST_CHECK_DIR ?= $(RESULTS_DIR)
+SCAN_NETLIST ?= $(NETLIST_CHECK_DIR)/6_final.v
 
 .PHONY: scan-flush
 scan-flush: $(SCAN_NETLIST)
-	@mkdir -p $(RESULTS_DIR)/scan $(LOG_DIR)
+	@mkdir -p $(NETLIST_CHECK_DIR)/scan $(NETLIST_CHECK_DIR)/logs
 	awk '/^module sg13g2_sdfrbpq_[12] /{skip=1} skip&&/^endmodule/{skip=0; next} !skip' $(SCAN_CELL_MODELS) \
-	  > $(RESULTS_DIR)/scan/stdcell_models.v
-	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(RESULTS_DIR)/scan/stdcell_models.v \
+	  > $(NETLIST_CHECK_DIR)/scan/stdcell_models.v
+	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(NETLIST_CHECK_DIR)/scan/stdcell_models.v \
 	  tests/scan/scan_flops.v $< tests/scan/scan_flush_tb.sv --top scan_flush_tb --threads 4 --build-threads 4 --seed 1 \
-	  +flops=$$(grep -cE '^ *sg13g2_(s?df|dl[hl])' $<) > $(LOG_DIR)/scan_flush.log 2>&1 \
-	  && grep -qx "SCAN PASS" $(LOG_DIR)/scan_flush.log || { grep "^chain\|SCAN" $(LOG_DIR)/scan_flush.log; exit 1; }
-	@grep "^chain\|SCAN" $(LOG_DIR)/scan_flush.log
+	  +flops=$$(grep -cE '^ *sg13g2_(s?df|dl[hl])' $<) > $(NETLIST_CHECK_DIR)/logs/scan_flush.log 2>&1 \
+	  && grep -qx "SCAN PASS" $(NETLIST_CHECK_DIR)/logs/scan_flush.log || { grep "^chain\|SCAN" $(NETLIST_CHECK_DIR)/logs/scan_flush.log; exit 1; }
+	@grep "^chain\|SCAN" $(NETLIST_CHECK_DIR)/logs/scan_flush.log
 
 # FOUR-STATE RESET
 # Runs the final netlist from unknown state through one rst_n of the minimum
@@ -168,14 +170,14 @@ scan-flush: $(SCAN_NETLIST)
 # file is filtered of them. The clock gate keeps the kit's model, because a
 # delay there would move the gated clocks against the others.
 .PHONY: four-state-reset
-four-state-reset: $(RESULTS_DIR)/6_final.v
-	@mkdir -p $(RESULTS_DIR)/reset $(LOG_DIR)
+four-state-reset: $(NETLIST_CHECK_DIR)/6_final.v
+	@mkdir -p $(NETLIST_CHECK_DIR)/reset $(NETLIST_CHECK_DIR)/logs
 	@unmodelled=$$(grep -oE '^ *sg13g2_(s?df|dl[hl]|s?lgcp)[a-z0-9_]*' $< | sort -u | grep -vwE 'sg13g2_(sdfrbpq_[12]|slgcp_1)'); \
-	  test -z "$$unmodelled" || { echo "RESET FAIL: no delayed model for" $$unmodelled | tee $(LOG_DIR)/four_state_reset.log; exit 1; }
+	  test -z "$$unmodelled" || { echo "RESET FAIL: no delayed model for" $$unmodelled | tee $(NETLIST_CHECK_DIR)/logs/four_state_reset.log; exit 1; }
 	awk '/^module sg13g2_sdfrbpq_[12] /{skip=1} skip&&/^endmodule/{skip=0; next} !skip' $(SCAN_CELL_MODELS) \
-	  > $(RESULTS_DIR)/reset/stdcell_models.v
-	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(RESULTS_DIR)/reset/stdcell_models.v \
+	  > $(NETLIST_CHECK_DIR)/reset/stdcell_models.v
+	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(NETLIST_CHECK_DIR)/reset/stdcell_models.v \
 	  tests/reset/reset_flops.v $< tests/reset/four_state_reset_tb.sv --top four_state_reset_tb --threads 4 --build-threads 4 \
-	  > $(LOG_DIR)/four_state_reset.log 2>&1 \
-	  && grep -qx "RESET PASS" $(LOG_DIR)/four_state_reset.log || { grep "^RESET\|rror" $(LOG_DIR)/four_state_reset.log; exit 1; }
-	@grep "^checked\|^RESET" $(LOG_DIR)/four_state_reset.log
+	  > $(NETLIST_CHECK_DIR)/logs/four_state_reset.log 2>&1 \
+	  && grep -qx "RESET PASS" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log || { grep "^RESET\|rror" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log; exit 1; }
+	@grep "^checked\|^RESET" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log
