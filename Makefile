@@ -48,6 +48,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
 include flow/views.mk
+include flow/eco.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v
@@ -58,9 +59,19 @@ early: $(RESULTS_DIR)/3_place.def
 
 ci-flow: $(RESULTS_DIR)/3_place.def
 
-signoff: $(RESULTS_DIR)/6_final.gds
+# The first close and the ECO on the late kit update are signed off one
+# after the other, each followed by the project's own checks.
+.PHONY: signoff-first signoff-eco
+signoff:
+	$(MAKE) -k signoff-first signoff-eco
+
+signoff-first: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
 	$(MAKE) -k layout-checks scan-flush four-state-reset
+
+signoff-eco: $(ECO_RESULTS_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME)_eco.toml
+	$(MAKE) -k eco-checks
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the RTL and its testbench, the flow runs through

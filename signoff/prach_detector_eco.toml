@@ -1,0 +1,105 @@
+include = "signoff/prach_detector_eco.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/prach_detector/1_synth.v"
+def = "build/prach_detector_eco/6_final.def"
+gds = "build/prach_detector_eco/6_final.gds"
+
+# ECO
+# The ECO may resize cells and add buffers on the signed-off database, and
+# nothing else. Pins, outline and every register stay.
+[frozen]
+start = "build/prach_detector/6_final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "the late kit update is taken by ECO on the signed-off database"
+
+# UPDATED KIT
+# scripts/kit_update.py writes the cells' Liberty and LEF without the delay
+# gates and drive-16 cells, and the extraction rules with 12% more
+# capacitance on Metal1 to Metal5.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "build/kit_update/lef/sg13g2_stdcell.lef"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the pin reset asserts asynchronously and is released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_shifter.request_toggle", "u_ring.u_registers.request_seen_q"]
+reason = "ring request and acknowledge toggles, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_shifter.request_address", "u_ring.u_shifter.request_data", "u_ring.u_shifter.request_write"]
+reason = "held stable from the request toggle until its acknowledge returns, and read on clk only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.read_data"]
+to = ["u_ring.u_shifter.ring_out"]
+reason = "held stable from the acknowledge toggle, and inserted on ring_clk only after the synchronized acknowledge"
+
+# PORTS
+# Every port is driven by a drive-4 buffer and loaded by 20 fF: about 100 um
+# of wire to a chip repeater and that repeater's input.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# In scan shift every port faces the tester, whose budget is a quarter of the
+# 40 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# DECKS
+# Over 10,000 cells a release runs the kit's main rules without the extra
+# ones, and so do we on every run, to keep a whole run near one hour.
+[decks]
+extra_rules = false
