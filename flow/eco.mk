@@ -88,3 +88,44 @@ $(ECO_LAYOUT_CHECKS): eco-%: $(ECO_RESULTS_DIR)/6_final.def $(ECO_RESULTS_DIR)/6
 	  CHECK_GDS=$(ECO_RESULTS_DIR)/6_final.gds $(OPENROAD) scripts/$*.tcl > $(ECO_RESULTS_DIR)/reports/6_final_$*.rpt 2>&1 \
 	  || { grep -v "^\[\|^  sg13g2\|^  RM_" $(ECO_RESULTS_DIR)/reports/6_final_$*.rpt | tail -20; exit 1; }
 	@tail -1 $(ECO_RESULTS_DIR)/reports/6_final_$*.rpt
+
+# ECO VIEWS
+# The hand-off views of the ECO, written by the sessions of the first close
+# from the ECO's database with the updated kit's cells and rules.
+ECO_VIEWS_DIR := $(ECO_RESULTS_DIR)/views
+ECO_VIEW_LIBS_slow := $(ECO_SLOW_LIB_FILES)
+ECO_VIEW_LIBS_typ := $(KIT_UPDATE_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter $(FLOW_LIB_DIR)/%,$(VIEW_LIBS_typ))
+ECO_VIEW_LIBS_fast := $(ECO_FAST_LIB_FILES)
+ECO_VIEW_LIBS_block := $(ECO_SLOW_LIB_FILES)
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN_NAME), .lef .v .gds _func.sdc _shift.sdc \
+                    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+define eco_view_session
+	@mkdir -p $(ECO_RESULTS_DIR)/logs $(ECO_VIEWS_DIR)
+	@rm -f $(2)
+	$(ECO_ENV) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_SESSION=$(1) VIEW_LIB_FILES="$(ECO_VIEW_LIBS_$(1))" \
+	  $(PNR) flow/views.tcl > $(ECO_RESULTS_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -20 $(ECO_RESULTS_DIR)/logs/views_$(1).log; exit 1; }
+endef
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_RESULTS_DIR)/6_final.odb $(VIEW_INPUTS) $(KIT_UPDATE_FILES)
+	$(call eco_view_session,$*,$(ECO_VIEWS_DIR)/$(DESIGN_NAME)_$*.lib $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
+	@grep -h "^Clock insertion" $(ECO_RESULTS_DIR)/logs/views_$*.log
+
+ECO_BLOCK_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN_NAME), .lef _func.sdc _shift.sdc)
+
+$(ECO_BLOCK_VIEWS) &: $(ECO_RESULTS_DIR)/6_final.odb $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
+	$(call eco_view_session,block,$(ECO_BLOCK_VIEWS))
+	@! grep -q "LAYER TopMetal2" $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  || { rm -f $(ECO_BLOCK_VIEWS); echo "the abstract holds TopMetal2, which belongs to the chip"; exit 1; }
+
+$(ECO_VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_RESULTS_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/$(DESIGN_NAME).gds: $(ECO_RESULTS_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
