@@ -97,3 +97,13 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.089
      - ``r09_signoff.rst``
+   * - R10
+     - 111f550
+     - make signoff, clean checkout (PASS)
+     - +0.722
+     - 0
+     - +0.095
+     - none
+     - 0
+     - 1.089
+     - ``r10_clean_signoff.rst``
