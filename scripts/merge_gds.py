@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -14,11 +15,16 @@ args = parser.parse_args()
 
 # DEF
 # Macros and cells come in as empty placeholders, so that only their own
-# layouts fill them. LEF paths are absolute: paths relative to the DEF's
-# folder lose the vias with no more than a warning.
+# layouts fill them. LEF paths are made absolute, because the reader takes a
+# relative path from the DEF's folder and, where no file is found there,
+# goes on without it: the vias are lost and flipped cells land one row off.
+lef_files = [os.path.abspath(path) for path in args.lef]
+for path in lef_files + [os.path.abspath(path) for path in args.gds] + [args.def_file, args.map_file]:
+    if not os.path.isfile(path):
+        sys.exit(f"merge_gds: no file {path}")
 lefdef = db.LEFDEFReaderConfiguration()
 lefdef.map_file = args.map_file
-lefdef.lef_files = args.lef
+lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 lefdef.produce_cell_outlines = False
