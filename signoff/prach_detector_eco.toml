@@ -36,8 +36,10 @@ role = "fast"
 lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "build/kit_update/lef/sg13g2_stdcell.lef"]
+# The updated cell LEF differs from the kit's only by the five cells that it
+# drops, and the [frozen] start still holds them, so the layouts are read
+# with the kit's LEF. A dropped cell left in the ECO has no Liberty at any
+# corner above, which the size check fails.
 
 # MODES
 [[mode]]
