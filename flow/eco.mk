@@ -78,9 +78,15 @@ ECO_CHECK_ENV = SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAS
   CHECK_SDC=$(SDC_FILE) LAYER_MAP=$(LAYER_MAP) BANNED_LIMITS="0 0"
 ECO_LAYOUT_CHECKS := $(addprefix eco-,$(LAYOUT_CHECKS))
 
-.PHONY: eco-checks $(ECO_LAYOUT_CHECKS)
-eco-checks: $(ECO_LAYOUT_CHECKS)
+.PHONY: eco-checks eco-changes $(ECO_LAYOUT_CHECKS)
+eco-checks: $(ECO_LAYOUT_CHECKS) eco-changes
 	$(MAKE) scan-flush four-state-reset NETLIST_CHECK_DIR=$(ECO_RESULTS_DIR)
+
+# Each change must be a resize within one function, a swap of a dropped cell,
+# or an added buffer, and under 10% of the start's instances change.
+eco-changes: $(ECO_RESULTS_DIR)/6_final.def
+	python3 scripts/check_eco_changes.py $(ECO_RESULTS_DIR)/changed_instances.txt \
+	  --start-count $$(sed -n 's/^Changed instances: [0-9]* of \([0-9]*\) .*/\1/p' $(ECO_RESULTS_DIR)/logs/6_eco.log)
 
 $(ECO_LAYOUT_CHECKS): eco-%: $(ECO_RESULTS_DIR)/6_final.def $(ECO_RESULTS_DIR)/6_final.gds
 	@mkdir -p $(ECO_RESULTS_DIR)/reports
