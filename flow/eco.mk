@@ -117,7 +117,8 @@ endef
 .PHONY: eco-views
 eco-views: $(ECO_VIEW_FILES)
 
-$(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_RESULTS_DIR)/6_final.odb $(VIEW_INPUTS) $(KIT_UPDATE_FILES)
+$(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_RESULTS_DIR)/6_final.odb $(VIEW_INPUTS) $(KIT_UPDATE_FILES) \
+    $(ECO_VIEW_LIBS_typ)
 	$(call eco_view_session,$*,$(ECO_VIEWS_DIR)/$(DESIGN_NAME)_$*.lib $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
 	@grep -h "^Clock insertion" $(ECO_RESULTS_DIR)/logs/views_$*.log
 
