@@ -88,7 +88,9 @@ Plan review
        ordered within clock-gate groups, no drive-16 cells in the tree.
        Marking the cells don't-use from the start was not adopted, since the
        first close is signed off on the kit as installed.
-     - banned-cell count on every layout, and the ECO's changed-instance count
+     - banned-cell count on every layout (124 delay gates and 6 drive-16
+       cells in R09), and the ECO's changed-instance count (369 of 56,452,
+       0.65%, in R11)
    * - R10
      - The east port's 2.73 ns seemed to leave out clock latency.
      - none

@@ -107,3 +107,23 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.089
      - ``r10_clean_signoff.rst``
+   * - R11
+     - 2c82edd
+     - ECO, whole sign-off (FAIL: lvs, frozen)
+     - 
+     - 
+     - 
+     - none
+     - 0 (router)
+     - 1.089
+     - ``r12_eco_signoff.rst``
+   * - R12
+     - 8b54148
+     - ECO, whole sign-off (OPEN: frozen, tool)
+     - +0.431
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.089
+     - ``r12_eco_signoff.rst``

@@ -13,3 +13,17 @@ prach_detector,setup_slack_ns,0.722366
 prach_detector,synth_cells,43795
 prach_detector,timed_endpoints,45166
 prach_detector,wire_length_um,5.05288e+06
+prach_detector_eco,bench_latency_cycles,79836
+prach_detector_eco,cell_area_um2,1.0892e+06
+prach_detector_eco,core_area_um2,4.39975e+06
+prach_detector_eco,die_area_um2,4.49301e+06
+prach_detector_eco,excepted_endpoints,2938
+prach_detector_eco,exceptions,12
+prach_detector_eco,hold_slack_ns,0.099025
+prach_detector_eco,max_delays_ns,48.51
+prach_detector_eco,period_ns,8.51
+prach_detector_eco,power_mw,45.8761
+prach_detector_eco,setup_slack_ns,0.431025
+prach_detector_eco,synth_cells,43795
+prach_detector_eco,timed_endpoints,45166
+prach_detector_eco,wire_length_um,5.0507e+06

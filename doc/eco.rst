@@ -1,0 +1,104 @@
+Late kit update ECO
+===================
+
+After the first sign-off the kit changed in two ways. The three four-stage
+delay gates (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1``), the drive-16 buffer (``sg13g2_buf_16``) and the
+drive-16 inverter (``sg13g2_inv_16``) were removed, and the unit capacitance
+of Metal1 to Metal5 rose by 12%, in both the router's RC values and the
+extraction rules. We take the update by ECO on the signed-off database.
+Outline, pins, macros, grid, RTL and limits stay as they are.
+
+Updated kit
+-----------
+
+``scripts/kit_update.py`` writes the update beside the build
+(``build/kit_update``) and never inside the installed kit:
+
+- the cells' Liberty at every corner and the cells' LEF, without the five
+  cells,
+- ``setRC.tcl`` with the capacitance of Metal1 to Metal5, and of the signal
+  and clock wire averages, times 1.12,
+- both copies of the extraction rules with every capacitance value of the
+  Metal1 to Metal5 tables times 1.12. Resistance is unchanged, and so are the
+  TopMetal layers.
+
+``--check`` compares a written copy with the kit, and fails on a banned cell
+left in, a cell lost, or a value that is not exactly 1.12 times the kit's.
+It was seen to fail on a copy with one rules value left unscaled.
+
+ECO steps
+---------
+
+``make eco`` runs ``flow/eco.tcl`` on ``build/prach_detector/6_final.odb`` and
+writes ``build/prach_detector_eco``.
+
+1. The signed-off layout is extracted once with the updated rules, while
+   every net is whole, and the fill is removed.
+2. Each delay gate is swapped in place for ``sg13g2_buf_1``, each drive-16
+   cell for its drive-8 twin. The new cells are smaller, so they fit where
+   the old ones stood. The nets on a swapped cell lose their wires, because
+   the pins sit elsewhere in the new cell.
+3. Slew and capacitance, then setup and hold are repaired against the
+   updated cells and parasitics with the margins of the closure stage. Hold
+   into the SRAMs is still met by clock arrival, so no buffer goes on those
+   nets.
+4. Every cell that did not change is locked while new and resized cells are
+   legalized, so nothing else moves.
+5. Only the changed nets are routed again, antennas are repaired, and
+   another round of repair and routing follows while any electrical limit is
+   broken on the extracted routes.
+6. Fill is placed again, and the list of changed instances is written. Fill
+   cells are left out of that list.
+
+The ECO is signed off by ``signoff/prach_detector_eco.toml``, which has the
+limits of the first close, the updated kit's Liberty and extraction rules for
+each corner, its cell LEF, and a ``[frozen]`` table that holds logic, ports,
+pins, pin order and outline to the signed-off layout. ``make signoff`` runs
+the first close and then the ECO, each followed by the project's own
+checks, and for the ECO the kit-update cell count must be zero.
+``make eco-views`` writes the ECO's hand-off views.
+
+Results
+-------
+
+The ECO ran on the database of R09, rebuilt in R10, and was signed off in
+run R12 (``runs/r12_eco_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first close (R09)
+     - ECO (R12)
+   * - setup slack at slow
+     - +0.722 ns
+     - +0.431 ns
+   * - hold slack at fast
+     - +0.095 ns
+     - +0.099 ns
+   * - delay gates and drive-16 cells
+     - 124 and 6
+     - 0 and 0
+   * - instances changed, fill aside
+     - 
+     - 369 of 56,452 (0.65%)
+   * - power on the workload, typical
+     - 45.05 mW
+     - 45.88 mW
+
+Of the 369 changes, 130 are the swapped cells (124 delay gates, five
+buffers and one inverter of drive 16), 35 are cells resized by the repair,
+203 are added buffers (178 for hold, 25 for slew and capacitance), and one
+buffer moved. No instance was removed. Of the registers, one scan flop was
+sized up, and all keep their names.
+
+The sign-off command's ``[frozen]`` logic item cannot judge this ECO. It
+reads the signed-off start with the updated Liberty, which no longer holds
+the dropped cells, so every swapped cell reads as removed and every register
+behind one as changed. The item stands in ``signoff/pending`` with a
+``tool:`` reason. In its place the same run proves the ECO netlist equal to
+synthesis and to the RTL, and ``make eco-changes`` holds the list of changed
+instances to resizes within one function, swaps of dropped cells and added
+buffers, with none removed. That check fails on
+``tests/cases/eco_changes_bad.txt``.
