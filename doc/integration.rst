@@ -319,6 +319,12 @@ three models back in OpenROAD, and timed the netlist view with the functional
 constraints and the slow SPEF, without an error. No chip-level run has used
 the views yet.
 
+``make eco-views`` writes the same set of views for the ECO on the late kit
+update into ``build/prach_detector_eco/views/``, with the updated kit's cell
+Liberty and extraction rules (``doc/eco.rst``). Outline, pins, abstract and
+port timing are those of the first close within the ECO's changes, and the
+chip takes the ECO's views once it moves to the updated kit.
+
 Estimates
 ---------
 

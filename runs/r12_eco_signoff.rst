@@ -91,8 +91,12 @@ The project's checks on the ECO layout (``make eco-checks``) all passed:
 
 The ECO costs 0.29 ns of setup slack at slow and 0.8 mW, and the worst
 capacitance is now 291 fF against 300, which leaves little for a further
-change on the read bus. The whole run took 31 minutes, slowed by a build of
-the ECO's views beside it. That build also streamed the ECO's GDS again
-while the sign-off ran; the content is unchanged apart from its timestamps,
-and DRC and LVS had made their own copies of it (08:46 and 08:47) before
-the stream began (08:53).
+change on the read bus. The whole run took 31 minutes, slowed by a build of the ECO's views beside
+it in the same folder. That build was started with 4 threads in place of 8,
+which changes every layout stage's record, so it rebuilt the first close and
+the ECO while the sign-off ran. The sign-off had taken its own copy of the
+layout at its start, DRC and LVS made their copies of the GDS at 08:46 and
+08:47, and the rebuilt ECO was written at 08:53, so the run judged the ECO of
+``make eco`` at 07:31. The first close was then restored from R10 and the ECO
+made again with 8 threads: its list of changed instances is the same, and
+its DEF equals the sign-off's copy in every component and net.
