@@ -14,6 +14,14 @@ start = "build/prach_detector/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
 reason = "the late kit update is taken by ECO on the signed-off database"
 
+# ECO TARGET
+# Fewer than 10% of the signed-off layout's 56,452 instances, fill aside,
+# may change.
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 5645
+
 # UPDATED KIT
 # scripts/kit_update.py writes the cells' Liberty and LEF without the delay
 # gates and drive-16 cells, and the extraction rules with 12% more
