@@ -90,8 +90,8 @@ The project's checks on the ECO layout (``make eco-checks``) all passed:
      - SCAN PASS (10,393 flops), RESET PASS
 
 The ECO costs 0.29 ns of setup slack at slow and 0.8 mW, and the worst
-capacitance is now 291 fF against 300, which leaves little for a further
-change on the read bus. The whole run took 31 minutes, slowed by a build of the ECO's views beside
+capacitance is now 291 fF against 300, which leaves little room for a
+further change. The whole run took 31 minutes, slowed by a build of the ECO's views beside
 it in the same folder. That build was started with 4 threads in place of 8,
 which changes every layout stage's record, so it rebuilt the first close and
 the ECO while the sign-off ran. The sign-off had taken its own copy of the
