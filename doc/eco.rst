@@ -62,15 +62,16 @@ checks, and for the ECO the kit-update cell count must be zero.
 Results
 -------
 
-The ECO ran on the database of R09, rebuilt in R10, and was signed off in
-run R12 (``runs/r12_eco_signoff.rst``).
+The ECO ran on the database of R09, rebuilt in R10. Its whole sign-off runs
+R12 and R13 (``runs/r12_eco_signoff.rst``) passed every check but the
+``[frozen]`` logic item described below, so the ECO is not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first close (R09)
-     - ECO (R12)
+     - ECO (R13)
    * - setup slack at slow
      - +0.722 ns
      - +0.431 ns

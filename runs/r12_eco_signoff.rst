@@ -100,3 +100,17 @@ layout at its start, DRC and LVS made their copies of the GDS at 08:46 and
 ``make eco`` at 07:31. The first close was then restored from R10 and the ECO
 made again with 8 threads: its list of changed instances is the same, and
 its DEF equals the sign-off's copy in every component and net.
+
+R13 repeated the whole run on the same layout at commit ``3ce603a``, with
+the ECO's own target added to its configuration, and ``--record``:
+
+.. code-block:: text
+
+   OPEN  frozen       4 of 5 items passed
+   PASS  goals        2 of 2 items passed
+   figures: setup_slack_ns=0.43102 hold_slack_ns=0.099025 power_mw=45.876 eco_changed_cells=386
+   SIGNOFF OPEN prach_detector_eco (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+
+``eco_changed_cells`` sums the command's added, removed, resized and moved
+cells (203, 0, 165 and 18) against the target of 5,645, 10% of the
+signed-off layout's instances.

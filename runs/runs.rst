@@ -127,3 +127,13 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.089
      - ``r12_eco_signoff.rst``
+   * - R13
+     - 3ce603a
+     - ECO, whole sign-off with its own target (OPEN: frozen, tool)
+     - +0.431
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.089
+     - ``r12_eco_signoff.rst``

@@ -17,6 +17,7 @@ prach_detector_eco,bench_latency_cycles,79836
 prach_detector_eco,cell_area_um2,1.0892e+06
 prach_detector_eco,core_area_um2,4.39975e+06
 prach_detector_eco,die_area_um2,4.49301e+06
+prach_detector_eco,eco_changed_cells,386
 prach_detector_eco,excepted_endpoints,2938
 prach_detector_eco,exceptions,12
 prach_detector_eco,hold_slack_ns,0.099025
