@@ -56,5 +56,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(args.out)
+# The library and cell dates are written as zero, so that two merges of one
+# layout are equal byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"merge_gds: {args.out}, top {args.top} with {len(placeholders)} kinds of cells, macros and vias")
