@@ -9,9 +9,13 @@ them from the buffer and search the residual once more for weaker arrivals
 that collided with them. Results of both passes leave through a valid/ready
 port to the L1 controller.
 
-The block is one flat level, ``prach_detector``, of about 31,000 cells and ten
-512x64 single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist) in IHP SG13G2. The
-chip hardens it once and places it three times, so there is no lower level.
+The block is one flat level, ``prach_detector``, of about 43,800 cells and ten
+512x64 single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist) in IHP SG13G2.
+The first estimate of about 31,000 cells was corrected by the first synthesis
+(R01) at ``LANES`` = 2, the smallest accepted setting. The specification's
+size limit of 62,000 is a ceiling, set at twice the first estimate. The
+chip hardens the block once and places it three times, so there is no lower
+level.
 
 This document is the specification of record. The testbench and its reference
 model are written from it, and where the RTL and this text disagree the RTL is
