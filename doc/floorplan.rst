@@ -26,8 +26,10 @@ peak search, the FIFO and the port flops at the east pins.
 twins (``flow/scan_swap.tcl``) and lays the grid (``flow/pdn.tcl``).
 ``flow/place.tcl`` places the cells and stitches the chains
 (``flow/scan_stitch.tcl``). The settings stand in ``flow/flow.mk`` by stage.
-The figures below come from the current synthesis, 793,820 um2 of cells in
-40,557 instances, and are recomputed when the outline is frozen.
+
+The figures below are those of the frozen layout, signed off in R09 and
+rebuilt line for line in R10. Each names its source: the logs and reports of
+the R09 build, its final DEF, or the R09 sign-off.
 
 Outline
 -------
@@ -35,9 +37,10 @@ Outline
 Utilization is the area of the standard cells and macros of the synthesized
 netlist over the core area, 53%. The macros are ten
 RM_IHPSG13_1P_512x64_c2_bm_bist of 784.48 x 191.34 um, 1,501,024 um2 in all.
-With the cells the netlist holds 2,294,844 um2, so the core must hold
-2,294,844 / 0.53 = 4,329,894 um2. At 3:2 the width is the square root of 1.5
-times that area, 2,548.5 um.
+The netlist of the frozen RTL holds 2,333,141 um2 with the macros (832,117 um2
+of cells, floorplan log of R09), so the core must hold 2,333,141 / 0.53 =
+4,402,153 um2. At 3:2 the width is the square root of 1.5 times that area,
+2,569.7 um.
 
 The width is rounded to whole sites (0.48 um) and the height to whole rows
 (3.78 um). The die adds a margin on each side that keeps the core origin on the
@@ -49,26 +52,35 @@ that they need, because the grid has no ring.
 
    * - item
      - value
+     - source
    * - core
-     - 2,548.32 x 1,697.22 um (5,309 sites by 449 rows)
+     - 2,569.44 x 1,712.34 um (5,353 sites by 453 rows)
+     - R09 DEF
    * - margin, x and y
      - 10.08 um and 11.34 um
+     - R09 DEF
    * - die
-     - 2,568.48 x 1,719.90 um
+     - 2,589.60 x 1,735.02 um
+     - R09 DEF
    * - utilization of the netlist
-     - 53.1%
-   * - utilization after scan, port buffers and repair
-     - 57.6%
+     - 53.0%
+     - R09 floorplan log
+   * - utilization after placement, scan and port buffers
+     - 57.5%
+     - R09 placement log
+   * - utilization of the final layout
+     - 58.9%
+     - R09 sign-off
 
-Until the outline is frozen, the floorplan step computes it from the netlist
-and prints it (the ``Outline:`` lines of its log). At RTL freeze the printed
-``DIE_AREA`` and ``CORE_AREA`` go into ``flow/flow.mk``, and the floorplan takes
-them as they are.
+The outline was frozen with the RTL. ``DIE_AREA`` and ``CORE_AREA`` stand in
+``flow/flow.mk``, and the floorplan takes them as they are. Without them the
+floorplan step computes the outline from the netlist as above and prints it
+(the ``Outline:`` lines of its log).
 
 The top row must hold three macros, the two edge bands, the slot between the
 first two macros and a north gap of at least 60 um, so the core must be at
 least 3 x 784.48 + 2 x 10.08 + 9.60 + 60 = 2,443.2 um wide. At 53% and 3:2 that
-needs 608,000 um2 of cells or more, a quarter under the present netlist. The
+needs 608,000 um2 of cells or more, 27% under the frozen netlist. The
 floorplan step stops if the gap comes out narrower.
 
 Macros and channels
@@ -80,6 +92,9 @@ Metal2 pins meet the 0.48 um track grid the same way in every macro. The top
 and bottom rows stand 20.34 um off the core edge, and the rows left there let
 the router pass along the edge.
 
+The places below are those of the R09 DEF, lower left corner from the die
+origin.
+
 .. list-table::
    :header-rows: 1
 
@@ -89,15 +104,15 @@ the router pass along the edge.
      - pins face
    * - ``u_buffer.sram[0]``
      - R0
-     - 20.16, 1496.88
+     - 20.16, 1512.00
      - down
    * - ``u_buffer.sram[1]``
      - R0
-     - 814.56, 1496.88
+     - 814.56, 1512.00
      - down
    * - ``u_buffer.sram[2]``
      - R0
-     - 1763.52, 1496.88
+     - 1784.64, 1512.00
      - down
    * - ``u_buffer.sram[3]``
      - MX
@@ -109,54 +124,58 @@ the router pass along the edge.
      - up
    * - ``u_buffer.sram[5]``
      - MX
-     - 1763.52, 31.68
+     - 1784.64, 31.68
      - up
    * - ``u_buffer.sram[6]``
      - R0
-     - 90.72, 933.66
+     - 90.72, 941.22
      - down
    * - ``u_buffer.sram[7]``
      - MX
-     - 90.72, 591.12
+     - 90.72, 598.68
      - up
    * - ``u_map.sram[0]``
      - R0
-     - 1692.96, 933.66
+     - 1714.08, 941.22
      - down
    * - ``u_map.sram[1]``
      - MX
-     - 1692.96, 591.12
+     - 1714.08, 598.68
      - up
 
 The channels are sized from the signals that cross them. Horizontal signals
 run on Metal3 and Metal5 and vertical ones on Metal2 and Metal4, each layer with
 a track every 0.42 um or 0.48 um. We count 70% of those tracks as usable beside
 the grid's via landings and local wiring, which gives 3.3 horizontal tracks per
-um of channel height and 2.9 vertical tracks per um of width.
+um of channel height and 2.9 vertical tracks per um of width. The widths below
+are measured on the R09 DEF.
 
 - **Register channel, 151.20 um (40 rows).** Each middle pair has
   2 x (64 read + 64 write + 9 address + 3 control) = 280 signals passing the
   channel's mouth toward the lanes, which need 280 / 3.3 = 84 um of tracks. The
   two strips of wrapper registers (below) take 2 x 22.7 um and the two pin-edge
   halos 2 x 7.56 um. That is 144 um, and 40 rows leave 5% on top.
-- **North gap, 164.48 um.** It holds the 39 north pins on Metal4 at two tracks
+- **North gap, 185.60 um.** It holds the 39 north pins on Metal4 at two tracks
   apart (37 um) with 10 um kept from each macro corner, which sets the 60 um
-  minimum. The roots of the ``clk`` and ``ring_clk`` trees and the
-  north-south routes from the pins also pass here. Its width is what the top
-  row leaves, W - 2 x 10.08 - 3 x 784.48 - 9.60, rounded down to sites.
-- **Slot between sram0 and sram1, 9.60 um.** Nothing needs to pass between them
+  minimum. The roots of the ``clk`` and ``ring_clk`` trees and the north-south
+  routes from the pins also pass here.
+  Its width is what the top row leaves after the edge bands (10.08 um and
+  10.40 um), the slot and three macros.
+- **Slot between sram0 and sram1, 9.92 um.** The 9.60 um that the floorplan
+  asks for is rounded up to the site grid. Nothing needs to pass between them
   below Metal5, so the halos close it to cells. The same holds for sram3 and
   sram4.
-- **North and south channels, 372 um and 368 um.** The top and bottom rows send
-  3 x 128 = 384 read and write bits each toward the centre, which need
-  384 / 3.3 = 116 um of tracks. The rest of the height is placement room for
-  the logic, since the centre between the pairs is only 818 x 534 um.
-- **West and east columns, 80.64 um and 80.96 um.** Capture (8,400 um2 of
-  cells) sits in the west column at 60% density in 26 um of its width. Its
-  64-bit word, address and controls go to the north and the south row, 76
-  wires each way past the pair, which blocks Metal1 to Metal4, and those need
-  26 um of vertical tracks. The east column holds the result port (20,800 um2)
-  beside the east pins and has the same width.
+- **North and south channels, 379.44 um and 375.66 um.** The top and bottom
+  rows send 3 x 128 = 384 read and write bits each toward the centre, which
+  need 384 / 3.3 = 116 um of tracks. The rest of the height is placement room
+  for the logic, since the centre between the pairs is only 839 x 534 um.
+- **West and east columns, 80.64 um and 80.96 um.** Capture (8,383 um2 of
+  cells at the synthesis of R09) sits in the west column at 60% density in
+  26 um of its width. Its 64-bit word, address and controls go to the north
+  and the south row, 76 wires each way past the pair, which blocks Metal1 to
+  Metal4, and those need 26 um of vertical tracks. The east column holds the
+  result port (20,828 um2 at the same synthesis) beside the east pins and has
+  the same width.
 
 Only Metal5 crosses a macro, and only east to west.
 
@@ -174,8 +193,9 @@ has 141 flops (64 read data, 64 write data, 9 address, 3 control and the read
 flag), 8,950 um2 as scan flops, so the strip of 6 x 754 um of rows is 52%
 full. After global placement every register on a macro pin moves to the column
 of its pin, the read data into the two rows next to the pins and the request
-into the two behind them. Read data is then registered within 30 um of its pin
-(27 um at most in the present layout) and the request within 60 um.
+into the two behind them (1,390 registers in R09). Read data is then
+registered within 30 um of its pin (24.5 um at most in R09) and the request
+within 60 um.
 
 The nets between the macro pins and these registers are marked don't-touch.
 They take no buffer or delay cell, because hold at the macro inputs comes from
@@ -186,7 +206,8 @@ Pins
 ----
 
 Signal pins lie on Metal3 on the west and east edges and on Metal4 on the
-north edge, and every signal is routed on Metal1 to Metal5.
+north edge, and every signal is routed on Metal1 to Metal5. The spans are the
+pin centres in the R09 DEF.
 
 .. list-table::
    :header-rows: 1
@@ -198,19 +219,24 @@ north edge, and every signal is routed on Metal1 to Metal5.
    * - west
      - ``sample_data``, ``sample_valid``
      - Metal3
-     - y 591.12 to 1125.00, the height of the west pair
+     - y 599.34 to 1,131.90, within the height of the west pair (598.68 to
+       1,132.56)
    * - east
-     - ``slot_strobe``, ``result_data``, ``result_valid``, ``result_ready``
+     - ``slot_strobe``, ``result_valid``, ``result_ready``, ``result_data``
      - Metal3
-     - y 591.12 to 1125.00, the height of the east pair
+     - y 1,103.34 to 1,131.90, within the height of the east pair
    * - north
-     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_in``, ``ring_out``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``clk``, ``scan_in``, ``scan_out``
      - Metal4
-     - x 1609.04 to 1753.52, the north gap
+     - x 1,609.44 to 1,635.36, in the north gap
+   * - north
+     - ``rst_n``, ``ring_in``, ``test_mode``, ``ring_out``, ``ring_clk``
+     - Metal4
+     - x 1,755.36 to 1,774.56, in the north gap
 
-The placer orders the pins of each edge within their span. Every port that
-switches gets a buffer at the pin.
+The floorplan gives each edge a region (the height of the pair, or the north
+gap less 10 um at each corner, x 1,609.04 to 1,774.64), and the placer orders
+the pins within it. Every port that switches gets a buffer at the pin.
 
 Tracks and layers
 -----------------
@@ -264,19 +290,20 @@ horizontal signal layer that the read and write buses need.
 The rows beside the macros form islands narrower than the strap pitch: the
 side columns and the gaps in the top and bottom rows. Where the pattern misses
 a net in such an island, ``flow/pdn.tcl`` adds a strap of that net 12 um from
-the other net's strap, or a pair in its middle. The present outline needs one
-VDD strap, at x 2542.08 um in the east column.
+the other net's strap, or a pair in its middle. The frozen outline needs one
+VDD strap, at x 2,542.08 um for the rows of the east column (R09 floorplan
+log). The R09 DEF then holds 26 TopMetal1 straps of each net.
 
 Static drop
 ~~~~~~~~~~~
 
 The limit is 3% of 1.2 V, 36 mV, on each rail, fed where the chip's TopMetal2
-straps cross our TopMetal1 straps. Until the workload gives the power, we size
-for a current density of J = 0.1 A/mm2 (120 mW/mm2) everywhere, about twice
-that of a buffer macro reading every cycle (69 pJ x 117.5 MHz = 8.1 mW over
-0.15 mm2). The kit gives 0.135 ohm/sq on Metal1, 0.103 on Metal5, 0.021 on
-TopMetal1, 20 ohm per Via1 to Via4 cut and 4 ohm per TopVia1 cut. With
-P = 100.32 um the drop on one rail is made of three parts.
+straps cross our TopMetal1 straps. We sized the grid for a current density of
+J = 0.1 A/mm2 (120 mW/mm2) everywhere, about twice that of a buffer macro
+reading every cycle (69 pJ x 117.5 MHz = 8.1 mW over 0.15 mm2). The kit gives
+0.135 ohm/sq on Metal1, 0.103 on Metal5, 0.021 on TopMetal1, 20 ohm per Via1
+to Via4 cut and 4 ohm per TopVia1 cut. With P = 100.32 um the drop on one rail
+is made of three parts.
 
 - **Metal1 rail between straps.** A VDD rail feeds 7.56 um of row height, so it
   carries J x 7.56 um per um of length and has 0.135 / 0.44 = 0.31 ohm/um. Fed
@@ -303,9 +330,9 @@ P = 100.32 um the drop on one rail is made of three parts.
    * - 500 um
      - 1.65 mV
      - 2.6 mV (0.22%)
-   * - north and south edges only (1,697 um)
-     - 19.0 mV
-     - 19.9 mV (1.7%)
+   * - north and south edges only (1,712 um)
+     - 19.3 mV
+     - 20.3 mV (1.7%)
 
 An SRAM draws at most 6.8 mA. About eight VDD straps of TopMetal1 cross each
 macro, each meeting three Metal5 VDD straps through 12 TopVia1 cuts
@@ -315,8 +342,14 @@ chip places its TopMetal2 straps, and inside 3% even if the chip feeds it from
 two edges. That leaves most of the drop budget to the chip, since the drops of
 the two levels add.
 
+The R09 sign-off measured 0.661 mV (0.055%) on VDD and 0.547 mV (0.046%) on
+VSS with the power of the workload run (45.05 mW at typical), holding every
+TopMetal1 strap at the supply along its whole length. That power is
+10.2 mW/mm2 over the core, about a twelfth of the density that we sized for,
+so the strap term of the table is pessimistic by the same factor.
+
 Current density is far inside the kit's limits. A TopMetal1 strap carries at
-most 8.5 mA when fed from the edges only (60 mA allowed), a rail crossing
+most 8.6 mA when fed from the edges only (60 mA allowed), a rail crossing
 76 uA over ten Via1 cuts (4 mA allowed) and a Metal5 strap under 1 mA (6 mA
 allowed).
 
@@ -334,34 +367,92 @@ Clock plan
 - ``clk`` enters at the north gap, and its tree is rooted there. The tree is
   built with fanout 8 at most (the kit's Liberty limit), from a chosen list of
   buffers without drive-16 cells.
-- The SRAM clock pins hang on an early branch, at least 1.1 ns ahead of the
-  flops that launch into them at the slow corner and at least 0.5 ns at the
-  fast corner, measured for each macro. That gives the 6.4 to 6.7 ns read
-  access its margin and covers the macros' input hold of up to 1.22 ns on data
-  and mask and 1.38 ns on address at slow, so no delay cell is needed there.
+- The SRAM clock pins hang on an early branch of four stages that leaves the
+  ``clk`` port ahead of the register tree's root: a root buffer just below
+  the north gap in line with the pin, a hub at the core's centre, one buffer
+  for each column of macros and a leaf at each macro's clock pin. Buffers go
+  in ahead of the register tree's root until every macro leads the flops that
+  launch into it by 1.3 ns at the slow corner and 0.6 ns at the fast corner
+  (5 buffers in R09). That keeps 0.2 ns and 0.1 ns in hand for routing over
+  the 1.1 ns and 0.5 ns that the macros need. The advance gives the 6.4 to
+  6.7 ns read access its margin and covers the macros' input hold of up to
+  1.22 ns on data and mask and 1.38 ns on address at slow, so no delay cell is
+  needed there.
 - ``ring_clk`` gets its own small tree beside the north pins.
-- The port flops of the east port sit within 300 ps of the mean clock arrival
-  at the registers, because the port budgets count from that mean.
+- The port flops sit within 300 ps of the mean clock arrival at the registers,
+  because the port budgets count from that mean.
+
+The R09 layout gives the figures below. The mean arrival is that of the R09
+sign-off, which extracts with maximum RC at slow and minimum RC at fast and
+drives the clock pin with a drive-4 buffer. The spread comes from the clock
+report of ``make layout-checks`` on the same layout, which extracts with the
+kit's nominal rules and takes the arrival midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean arrival, R09 sign-off
+     - mean, least and most, R09 clock report
+     - register skew, R09 clock report
+   * - ``clk``
+     - slow
+     - 10,320
+     - 2.771 ns
+     - 2.690, 2.488 and 3.039 ns
+     - 0.550 ns
+   * - ``clk``
+     - fast
+     - 10,320
+     - 1.142 ns
+     - 1.157, 1.086 and 1.359 ns
+     - 0.273 ns
+   * - ``ring_clk``
+     - slow
+     - 73
+     - 0.945 ns
+     - 0.923, 0.918 and 0.927 ns
+     - 0.009 ns
+   * - ``ring_clk``
+     - fast
+     - 73
+     - 0.385 ns
+     - 0.386, 0.380 and 0.390 ns
+     - 0.010 ns
+
+The SRAM clock pins are reached at 1.025 to 1.202 ns at slow and 0.441 to
+0.576 ns at fast (R09 clock report). Each macro leads the mean of the 76
+registers that launch into it by 1.43 to 1.66 ns at slow and 0.55 to 0.73 ns
+at fast (R09 clock advance report). The timer's own skew report is therefore
+dominated by this branch on purpose, and we read register skew from the
+spread above.
+
+In the R09 sign-off every port register of ``clk`` lies within 0.153 ns of the
+mean at slow and 0.062 ns at fast (68 registers, 0.5 ns allowed), and those
+of ``ring_clk`` within 0.006 ns.
 
 Resets and tie cells
 --------------------
 
-About 9,200 registers have no reset, and their reset pins are tied high. The
-tie cells' nets are held while the placer runs, because timed placement
-buffers them for fanout like any other net. The repair after placement then
-gives each small group of registers a tie cell beside it (about 3,200 in all),
-and no buffer carries a constant.
+About 9,100 registers have no asynchronous reset, and their reset pins are
+tied high. The tie cells' nets are held while the placer runs, because timed
+placement buffers them for fanout like any other net. The repair after
+placement then gives each small group of registers a tie cell beside it
+(3,220 in the R09 DEF), and no buffer carries a constant.
 
-Three resets reach many registers: the core reset (about 990 registers), the
-``clk`` domain's synchronized reset (about 190) and the ring reset (about 70).
-Once the registers have reached their final places, the buffers that
-synthesis and placement put on these nets are taken out, and each net is
-rebuilt as a tree by location. The loads are split into groups of eight, the
-kit's fanout limit, by halving each set across its longer side, each group is
-driven by a buffer at its centre, and the buffers are grouped the same way
-until the driver sees eight or fewer. The core reset then takes three levels
-and arrives with more than 1.5 ns of recovery slack at placement, where the
-repair's own slew buffering had left a chain of about 40 buffers.
+Three resets reach many registers: the core reset (992 loads in R09), the
+``clk`` domain's synchronized reset (187) and the ring reset (71). Once the
+registers have reached their final places, the buffers that synthesis and
+placement put on these nets are taken out, and each net is rebuilt as a tree
+by location. The loads are split into groups of eight, the kit's fanout
+limit, by halving each set across its longer side, each group is driven by a
+buffer at its centre, and the buffers are grouped the same way until the
+driver sees eight or fewer. The core reset then takes three levels (142
+buffers in R09) and arrives with 1.80 ns of recovery slack at placement
+(R09), where the repair's own slew buffering had left a chain of about 40
+buffers.
 
 Scan
 ----
@@ -388,23 +479,23 @@ a buffer tree of its own (fanout 8 at most).
 
    * - chains
      - clock
-     - flops each
+     - flops each, R09 placement log
    * - 0 to 6
      - ``clk``
-     - 1,437
+     - 1,474 or 1,475
    * - 7
      - ``ring_clk``
-     - 70
+     - 73
 
-Where a band ends beside a macro, a link can run over 1 mm, and repair
-buffers it.
+The chains hold all 10,393 flops. Where a band ends beside a macro, a link can
+run over 1 mm (1,726 um at most in R09), and repair buffers it.
 
 Checks
 ------
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
 DEF. It holds the flow's settings (53%, 3:2, Metal5 as the top signal layer),
-the utilization of the placed design (53% to 60%), the macros' names,
+the utilization of the placed design (52% to 60%), the macros' names,
 orientations, grids and arrangement, the halos, the 30 um and 60 um rules of
 the macro registers, the pin sides and layers, the grid's layers and each
 SRAM supply pin against its Metal5 strap, and the chains (ports, one clock
@@ -413,6 +504,13 @@ in one run, no synchronizer at the end, even lengths). It exits 1 on any
 failure. ``tests/cases/floorplan_bad.def`` is a floorplan with the east pair
 swapped, ``u_buffer.sram[7]`` in R0, ``sample_valid`` on the north edge and no
 cells, and the check fails on it in seven of its nine parts.
+
+When ``START_DEF`` names a start layout, the same check also compares every
+macro's place and orientation with that layout's. ``make eco-floorplan`` runs
+it on the ECO's DEF against the signed-off DEF, so the ECO cannot move a macro
+unseen. It fails on the layout that ``tests/cases/eco_macro_moved.sed`` makes
+from the ECO's DEF, with ``u_buffer.sram[1]`` moved east by one site
+(0.48 um).
 
 ``make count-banned`` runs ``scripts/count_banned.tcl``, which counts the delay
 gates and drive-16 cells that the kit update removes, on a DEF or a database.
@@ -430,21 +528,24 @@ new value. ``tests/scan/scan_fault.sh`` writes a copy of the netlist with one
 scan enable tied low or two scan inputs swapped, and the flush fails on
 either.
 
-``make four-state-reset`` runs the final netlist from an unknown state. The
-reset is held for its minimum length of 100 ns with both clocks running,
-``result_valid`` and ``ring_out`` must be 0 during reset and known in every
-cycle for 2,000 ``clk`` and 340 ``ring_clk`` cycles after it, and a read of
-each register over the ring brings the ring's own flops to ``ring_out``.
-``tests/cases/reset_skid_valid_unreset.sed`` leaves the result port's skid
-register without its reset, and the run then fails. The ``clk`` side stays
-idle in this run, so a search register left without reset is only seen if
-it reaches the result port.
+``make four-state-reset`` runs the final netlist from an unknown state
+through a reset of the minimum length (100 ns). WINDOW_LENGTH is then set to
+1, THRESHOLD to 0 and ENABLE to 1 over the ring. Chips arrive every 24 cycles,
+and one strobe starts a search, which ends with four detections in each pass
+after about 106,600 cycles. ``result_valid`` must be known in every ``clk``
+cycle, ``result_data`` whenever ``result_valid`` is 1, and ``ring_out`` in
+every ``ring_clk`` cycle, and every register is read at the end.
+``tests/cases/reset_skid_valid_unreset.sed``,
+``reset_slot_tail_unreset.sed`` and ``reset_next_search_unreset.sed`` each
+leave one register without its reset, and the run fails on each.
 
 Open points
 -----------
 
-- The SRAM views give ``A_DOUT`` a capacitance limit of 6.4e-14 in picofarads.
-  The flow reads a copy with 0.064 pF, and sign-off must list these pins as
-  macro pins held to the constraints' limit.
+- The SRAM views give ``A_DOUT`` a capacitance limit of 6.4e-14 in a library
+  whose unit is the picofarad. The flow reads a copy with 0.064 pF, and the
+  R09 sign-off read the same 64 fF limit, against a worst ``A_DOUT`` load of
+  8.4 fF at slow.
 - The chip's TopMetal2 pitch is not known yet. Sign-off needs the crossing
-  points as the grid's sources, or it feeds every strap along its length.
+  points as the grid's sources, or it feeds every strap along its length, as
+  it did in R09.

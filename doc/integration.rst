@@ -4,15 +4,14 @@ Integration notes
 The chip places ``prach_detector`` three times, once for each sector. Each copy
 takes the sample bus of its sector's antenna front end on the west edge, sends
 its results to the L1 controller from the east edge, and joins the register
-ring and the clocks on the north edge. The block is delivered as a hard macro:
-GDS, abstract LEF, netlist, Liberty timing models, SPEF and constraints. It
-uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
+ring, the clocks, the reset and the scan controls on the north edge. The three
+copies are the same hard macro, delivered as GDS, abstract LEF, netlist,
+Liberty timing models, SPEF and constraints. It uses Metal1 to TopMetal1 and
+leaves TopMetal2 to the chip.
 
-Unless a figure names another source, the figures here come from the layout
-built on commit 2d1ac8a, read from its final DEF, from ``make layout-checks``
-and from ``make views``. The outline has since been frozen with the RTL at the
-same size, so the outline and pin figures hold. Insertion delays and skew of
-the signed-off layout of run R09 are in ``runs/r09_signoff.rst``.
+The figures here belong to the first close, signed off in R09 and rebuilt line
+for line in R10, and each names the report that gave it. A figure of the ECO
+on the late kit update is marked R13. The sides below are for orientation R0.
 
 Outline and pins
 ----------------
@@ -35,27 +34,239 @@ Outline and pins
    * - edge
      - ports
      - layer
-     - span (um)
+     - span of pin centres (um)
    * - west
-     - ``sample_data``, ``sample_valid``
+     - ``sample_data[31:0]``, ``sample_valid``
      - Metal3
      - y 599.34 to 1,131.90
    * - east
-     - ``slot_strobe``, ``result_valid``, ``result_ready``, ``result_data``
+     - ``slot_strobe``, ``result_valid``, ``result_ready``, ``result_data[31:0]``
      - Metal3
      - y 1,103.34 to 1,131.90
    * - north
-     - ``scan_en``, ``clk``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``clk``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal4
      - x 1,609.44 to 1,635.36
    * - north
-     - ``rst_n``, ``ring_in``, ``test_mode``, ``ring_out``, ``ring_clk``
+     - ``rst_n``, ``ring_in[8:0]``, ``test_mode``, ``ring_out[8:0]``, ``ring_clk``
      - Metal4
      - x 1,755.36 to 1,774.56
 
-The placer orders the pins within each span, and the abstract gives every pin
-exactly. The sides above are for orientation R0. A copy mirrored about the
-vertical axis puts the result port on its west edge.
+The spans are those of the R09 DEF, and the ECO keeps every pin in place. The
+abstract gives each pin exactly. A copy mirrored about the vertical axis puts
+the result port on its west edge, and a copy turned by 90 degrees turns its
+TopMetal1 straps with it, so the chip's TopMetal2 must then cross them
+vertically.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - inside the block
+   * - ``sample_data``, ``sample_valid``
+     - ``clk``
+     - registered at the pin (capture input flops)
+   * - ``slot_strobe``
+     - ``clk``
+     - registered at the pin (sequencer strobe flop)
+   * - ``result_ready``
+     - ``clk``
+     - not registered, drives the load enables of the output and skid
+       registers and their valid flops
+   * - ``result_data``, ``result_valid``
+     - ``clk``
+     - straight from the output flops
+   * - ``ring_in``
+     - ``ring_clk``
+     - registered at the pin
+   * - ``ring_out``
+     - ``ring_clk``
+     - straight from the ring's output flops
+   * - ``rst_n``
+     - none
+     - asserts asynchronously, released through a synchronizer in each clock
+       domain
+   * - ``scan_en``, ``test_mode``
+     - none
+     - static in both modes
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - first and last flop of chains 0 to 6
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - first and last flop of chain 7
+
+Every port that switches has a buffer at its pin. The 71 registers and clock
+gates on the sample bus and the east port all lie within 150 um of their pins
+(R09 layout checks).
+
+Port budgets
+------------
+
+Each path between the block and the chip shares one period less the 250 ps of
+setup uncertainty. The chip's share is the port delay of the block's
+constraints, counted from the mean clock arrival at the block's registers (see
+Clocks), and every hold budget is 0 ns from that mean. The block was closed
+with a drive-4 buffer (``sg13g2_buf_4``) on every input and 20 fF on every
+output, which is about 100 um of wire and the input of a drive-4 repeater.
+Where the chip's first repeater sits further away, the chip times the larger
+load with the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chip's share, func
+     - block's share, func
+     - chip's share, shift
+     - R09 setup slack, slow
+     - R09 hold slack, fast
+   * - ``sample_data``, ``sample_valid``
+     - 3.83 ns
+     - 4.43 ns
+     - 10 ns
+     - 2.884 ns
+     - 0.228 ns
+   * - ``slot_strobe``
+     - 5.53 ns
+     - 2.73 ns
+     - 10 ns
+     - 1.368 ns
+     - 0.223 ns
+   * - ``result_ready``
+     - 5.53 ns
+     - 2.73 ns
+     - 10 ns
+     - 0.722 ns
+     - 0.276 ns or more
+   * - ``result_data``, ``result_valid``
+     - 5.53 ns
+     - 2.73 ns
+     - 10 ns
+     - 1.907 ns
+     - 0.164 ns
+   * - ``ring_in``
+     - 20 ns
+     - 29.75 ns
+     - 10 ns
+     - 28.799 ns
+     - 0.095 ns
+   * - ``ring_out``
+     - 20 ns
+     - 29.75 ns
+     - 10 ns
+     - 28.507 ns
+     - 0.237 ns
+   * - ``scan_in``
+     - held at 0
+     -
+     - 10 ns
+     - 27.993 ns (shift)
+     - 0.111 ns (shift)
+   * - ``scan_out``
+     - false path
+     -
+     - 10 ns
+     - 27.995 ns (shift)
+     - 0.234 ns (shift)
+
+The slacks are the worst of each group in the R09 sign-off, in ``func`` unless
+marked, with the block's driver and load. The ``result_ready`` path into the
+output clock gate is the worst setup path of the whole block. For
+``result_ready`` the hold figure is the worst hold slack of the flops that it
+reaches, whose worst paths start elsewhere.
+
+In ``shift`` both clocks run at 25 MHz (40 ns) from the tester, and the
+tester's 10 ns on every port leaves 29.75 ns to the block. The R09 sign-off
+gave at least 27.74 ns of setup slack and 0.095 ns of hold slack at every port
+in that mode. ``scan_en`` and ``test_mode`` are held by case analysis in both
+modes and have no budget.
+
+In the ECO (R13) none of the ``func`` margins above moved by more than
+0.08 ns, except that ``result_ready`` gained 0.42 ns. ``ring_in`` hold stays
+the smallest at 0.099 ns, and in ``shift`` every port keeps at least 27.76 ns
+of setup slack.
+
+What the chip registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Sample bus.** The front end launches from its own flops, and the route
+  with the front end's clock-to-output must fit in 3.83 ns. The block
+  registers every bit at the pin.
+- **East port.** The L1 controller sits at the far side of the die and nothing
+  is registered on the route, in either direction. The chip's 5.53 ns (65% of
+  the period) covers the controller's clock-to-output or setup, the
+  repeaters and the wire, and the controller's clock must be balanced with
+  the block's mean arrival for the budget to hold. The block puts
+  ``result_data`` and ``result_valid`` straight out of flops and takes
+  ``result_ready`` through one small buffer tree, so it spends at most
+  2.73 ns of the period. The transfer rules are in Interface, section Result
+  port.
+- **Ring.** The chip registers nothing between copies or between a copy and
+  the controller. Each copy registers ``ring_in`` at its pin and drives
+  ``ring_out`` from flops.
+- **Scan.** The chains run to the tester's pins or from copy to copy with no
+  register between them.
+
+Clocks
+------
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The chip must therefore deliver ``clk`` and ``ring_clk``
+to each copy early by the mean arrival below, so that the block's registers
+line up with the chip registers that they talk to. The three copies are the
+same layout with the same insertion delay, so the chip's tree treats the clock
+pin of each copy as one sink with that delay and balances the three pins with
+each other. A timer that reads the Liberty views does this by itself, since
+their arcs run from the clock pin and include the block's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival, R09 sign-off
+     - register skew, R09 clock report
+     - mean arrival, R13 sign-off (ECO)
+   * - ``clk``
+     - slow
+     - 2.771 ns
+     - 0.550 ns (2.488 to 3.039 ns)
+     - 2.854 ns
+   * - ``clk``
+     - fast
+     - 1.142 ns
+     - 0.273 ns (1.086 to 1.359 ns)
+     - 1.171 ns
+   * - ``ring_clk``
+     - slow
+     - 0.945 ns
+     - 0.009 ns (0.918 to 0.927 ns)
+     - 0.969 ns
+   * - ``ring_clk``
+     - fast
+     - 0.385 ns
+     - 0.010 ns (0.380 to 0.390 ns)
+     - 0.393 ns
+
+The mean arrivals are those of the sign-off, with maximum RC at slow, minimum
+RC at fast and a drive-4 buffer at the clock pin. The skew is the spread over
+every register of the clock in the clock report of ``make layout-checks``,
+which extracts with the kit's nominal rules. Within that spread the port
+registers of ``clk`` lie within 0.153 ns of the mean at slow and 0.062 ns at
+fast, and those of ``ring_clk`` within 0.006 ns (R09 sign-off).
+
+The SRAM clock pins hang on an early branch that leaves the ``clk`` port ahead
+of the register tree. They are reached at 1.025 to 1.202 ns at slow and 0.441
+to 0.576 ns at fast (R09 clock report), 1.43 to 1.66 ns and 0.55 to 0.73 ns
+ahead of the registers that launch into them (R09 clock advance report). The
+branch stays inside the block and counts in no port budget, but it makes the
+timer's skew report between joined registers far larger than the register
+skew above. The chip must not balance on it.
 
 Supply
 ------
@@ -63,7 +274,10 @@ Supply
 The block's supply pins are its TopMetal1 straps. They run vertically over the
 whole core height, and the chip joins them from TopMetal2 straps that cross
 them, with TopVia2 at each crossing of the same net. Nothing inside the block
-reaches TopMetal2, and the block's GDS holds neither TopMetal2 nor metal fill.
+reaches TopMetal2 (R09 TopMetal2 check), and the block adds no metal fill.
+The grid is set in ``flow/pdn.tcl`` (4.0 um straps at 100.32 um per net, VSS
+12 um from the core's west edge and VDD half a pitch east of each), and the
+R09 DEF holds these straps.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +299,16 @@ reaches TopMetal2, and the block's GDS holds neither TopMetal2 nor metal fill.
      - 11.12 to 1,724.31
 
 The last ``VDD`` strap feeds the rows of the east column, which the regular
-pattern misses. The chip's TopMetal2 straps cross the block horizontally, so
-each of them meets every strap of its net.
+pattern misses. The ECO keeps every strap in place.
+
+The chip's TopMetal2 straps cross the block horizontally, anywhere between
+y 11.12 and 1,723.90 um, so each of them meets every strap of its net. Over
+the block the chip must keep the kit's rule TM2.bR: TopMetal2 lines of which
+one is wider than 5 um and which run side by side for over 50 um must stay
+5 um apart. It applies to the chip's straps and rings alike, and since the
+straps run side by side across the whole 2,590 um of the block, wide straps
+of VDD and VSS must keep 5 um between them over it. The block draws no
+TopMetal2, so the rule concerns the chip's shapes alone.
 
 The static drop limit of 3% (36 mV at 1.2 V) holds for each rail from the chip's
 supply to the cells, and the drops of the two levels add. We share it as
@@ -105,140 +327,91 @@ follows.
      - 2.5% (30 mV)
      -
 
-Our estimate for the block is 0.22% at a TopMetal2 pitch of 500 um and 1.7% if
-the chip fed it from the north and south edges only (Floorplan, power grid and
-clock plan, section Static drop). The estimate assumes 0.1 A/mm2 everywhere,
-about twice the density of an SRAM read every cycle.
-
-Clocks and reset
-----------------
-
-Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. The chip must deliver ``clk`` and ``ring_clk`` to each copy
-early by the insertion delay below, so that the block's registers are
-balanced with the chip registers that they talk to. A timer that reads the
-Liberty views does that by itself, since their arcs run from the clock pin and
-include the block's tree.
+The R09 sign-off measured 0.661 mV (0.055%) on VDD and 0.547 mV (0.046%) on
+VSS with the workload's power, feeding every TopMetal1 strap along its whole
+length (R13 gave 0.69 mV on VDD). A strap fed only at crossings Q apart adds
+its own drop between them. Floorplan, power grid and clock plan, section
+Static drop, puts the whole block at 2.6 mV (0.22%) for Q = 500 um and
+20.3 mV (1.7%) for feeds at the north and south edges only. That estimate
+sizes for 120 mW/mm2, about twelve times the density of the workload, so the
+block stays inside its share up to 500 um with a wide margin.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - corner
-     - mean insertion, drive-4 driver at the pin
-     - mean insertion, ideal edge at the pin
-   * - ``clk``
-     - slow
-     - 2.801 ns
-     - 2.685 ns
-   * - ``clk``
-     - typ
-     -
-     - 1.696 ns
-   * - ``clk``
-     - fast
-     - 1.191 ns
-     - 1.144 ns
-   * - ``ring_clk``
-     - slow
-     - 0.651 ns
-     - 0.513 ns
-   * - ``ring_clk``
-     - typ
-     -
-     - 0.329 ns
-   * - ``ring_clk``
-     - fast
-     - 0.272 ns
-     - 0.226 ns
+   * - power on the workload, typical corner
+     - R09
+   * - total for one copy
+     - 45.05 mW (37.5 mA at 1.2 V)
+   * - of which the clock network
+     - 9.04 mW
+   * - of which the ten SRAMs
+     - 10.76 mW
+   * - leakage
+     - 0.02 mW
+   * - three copies
+     - 135.2 mW
 
-The first column is the clock report of ``make layout-checks``
-(``build/prach_detector/reports/6_final_clock_report.rpt``), which drives the
-pin as sign-off does. The second is the ``Clock insertion`` line of each view
-session's log, with the clock pin driven by an ideal edge as in the views. The
-registers' arrivals spread over 0.456 ns of ``clk`` at slow, and the clock
-plan holds the port registers within 300 ps of the mean. The SRAM clock pins are
-tapped about 1.7 ns earlier at slow on purpose, and count in no port budget.
+The workload run (``test=workload``) delivers a chip every 30.6 cycles, as the
+front end does, and its searches find four detections in each pass. Its
+activity comes from a run without cell delays, so glitch power is left out.
+The ECO draws 45.88 mW on the same run (R13).
 
-``rst_n`` asserts asynchronously and is released through a synchronizer in each
-clock domain, so the chip may release it at any time. Its minimum length is
-given in the specification, section Resets.
+Reset
+-----
 
-Port budgets
-------------
-
-Each path between the block and the chip shares one period less the 250 ps of
-setup uncertainty. The chip's share is the port delay of the block's
-constraints (``constraints/func.sdc``), and every hold budget is 0 ns from the
-mean clock arrival.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - chip's share
-     - block's share
-   * - ``sample_data``, ``sample_valid``
-     - ``clk``
-     - 3.83 ns
-     - 4.43 ns
-   * - ``slot_strobe``, ``result_ready``
-     - ``clk``
-     - 5.53 ns
-     - 2.73 ns
-   * - ``result_data``, ``result_valid``
-     - ``clk``
-     - 5.53 ns
-     - 2.73 ns
-   * - ``ring_in``, ``ring_out``
-     - ``ring_clk``
-     - 20 ns
-     - 29.75 ns
-   * - ``scan_in``, ``scan_out`` (shift)
-     - ``clk``, ``ring_clk`` at 40 ns
-     - 10 ns
-     - 29.75 ns
-
-The block was closed with a drive-4 buffer (sg13g2_buf_4) on every input and
-20 fF on every output, which is about 100 um of wire and the input of a
-drive-4 repeater. Where the chip's first repeater sits further away, the chip
-times the larger load with the views. ``scan_en`` and ``test_mode`` are static
-in both modes and have no budget.
-
-East port
----------
-
-The result port and ``slot_strobe`` face the L1 controller at the far side of
-the die, and nothing is registered on that route. Every east output comes
-straight from a flop at the pin, and ``result_ready`` goes straight to the load
-enables of the output and skid registers through one small buffer tree. Each
-path therefore spends at most 2.73 ns inside the block, and the chip has
-5.53 ns (65% of the period) for the route and the controller's own clock to
-output or setup. The route needs repeaters, and the controller's clock must be
-balanced with the block's mean arrival for the budget to hold. The slow view
-gives 3.49 ns from an ideal edge at the ``clk`` pin to ``result_valid`` into
-39 fF. The mean insertion delay is 2.69 ns of that, so the block uses about
-0.8 ns of its 2.73 ns there. The transfer rules are in the Interface note, section Result
-port.
+``rst_n`` asserts asynchronously and is released through a two-stage
+synchronizer in each clock domain, so the chip may release it at any time and
+may share one reset among the three copies. It must stay low for at least
+100 ns with both clocks running (the specification, section Resets). Inputs are
+taken from the third rising edge of ``clk`` after the release, and the first
+byte of a frame may arrive at the third rising edge of ``ring_clk``. While a
+copy's ring is in reset its ``ring_out`` is 0 and arriving frames are lost, so
+the controller must not send frames around the ring until every copy is out
+of reset. In ``test_mode`` the synchronizers are bypassed and ``rst_n``
+controls every flop directly.
 
 Ring
 ----
 
 The three copies and the controller form one ring on ``ring_clk``. The
-controller drives ``ring_in`` of the first copy, each copy's ``ring_out`` drives
-the next copy's ``ring_in``, and the last copy's ``ring_out`` returns to the
-controller. A frame's hop byte counts copies along the ring, so hop 0 is
-served by the first copy, hop 1 by the second and hop 2 by the third, and no
-copy needs an identity strap. Each copy delays the byte stream by one
-``ring_clk`` cycle, so the controller sees its frames back 3 cycles later. The
-frame format and the spacing of frames are in the Interface note, section Ring.
+controller drives ``ring_in`` of the first copy, each copy's ``ring_out``
+drives the next copy's ``ring_in``, and the last copy's ``ring_out`` returns to
+the controller. A frame's hop byte counts copies along the ring.
 
-A copy takes ``ring_in`` up to 20 ns after its clock, and the slow view gives
-1.34 ns from an ideal edge at the ``ring_clk`` pin to ``ring_out`` into 39 fF,
-so the route between neighbours has ample time. Hold on that route depends on
-how well the chip balances ``ring_clk`` between the copies, and the chip checks
-it with the views at the fast corner.
+.. list-table::
+   :header-rows: 1
+
+   * - hop byte sent
+     - served by
+     - hop byte back at the controller
+   * - 0
+     - first copy on the ring
+     - 0x80, or 0xC0 if that copy was still busy and did not perform it
+   * - 1
+     - second copy
+     - 0x80 or 0xC0
+   * - 2
+     - third copy
+     - 0x80 or 0xC0
+   * - 3 or more, bit 7 clear
+     - none
+     - the byte sent less 3, bit 7 clear
+
+No copy needs an identity strap, and the wiring order of the ring alone sets
+the address of each copy. A served frame passes the later copies unchanged.
+Each copy delays the byte stream by one ``ring_clk`` cycle, so the controller
+sees its frames back 3 cycles later. Frames must start at least 10 cycles
+apart on the ring, and frames to one copy at least 14 cycles apart. The frame
+format is in Interface, section Ring.
+
+Setup on the ring has over 28 ns in hand at every port (R09). Hold between
+neighbours depends on how well the chip balances ``ring_clk`` between the
+copies. The ``ring_out`` hold margin (0.237 ns), the ``ring_in`` hold margin
+(0.095 ns) and the 0.05 ns of hold uncertainty that both checks charge let
+``ring_clk`` reach the downstream copy up to about 0.38 ns later than the
+upstream one at fast, plus the delay of the route between them (R09). The
+chip checks this with the views at the fast corner.
 
 Scan
 ----
@@ -254,28 +427,61 @@ Scan
      - 1 in shift, which bypasses the reset synchronizers so that ``rst_n``
        controls every flop
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - chains 0 to 6 on ``clk``, 1,474 or 1,475 flops each
+     - chains 0 to 6 on ``clk``, 1,474 or 1,475 flops each (R09)
    * - ``scan_in[7]``, ``scan_out[7]``
-     - chain 7 on ``ring_clk``, 73 flops
+     - chain 7 on ``ring_clk``, 73 flops (R09)
 
-The chain lengths are those of the placement log of this build. No chain
-crosses between the clocks. In shift both clock ports run at 25 MHz from the
-tester, so one load takes 1,475 cycles (59 us). The chip may join the copies'
-chains or bring out all 24.
+The chains hold all 10,393 flops, and no chain crosses between the clocks. In
+shift both clock ports run at 25 MHz from the tester, so one load of a copy
+takes 1,475 cycles (59 us). The chip may bring out all 24 chains of the three
+copies or join each chain to the same chain of the next copy, which gives
+4,425 cycles (177 us) a load. Joined chains meet the same hold question as
+the ring. The worst ``scan_out`` and ``scan_in`` hold margins in shift at fast
+(0.234 ns and 0.111 ns, R09) allow at least about 0.39 ns of clock skew
+between neighbours, plus the route.
 
 In functional operation ``scan_out`` shows the last flop of each chain, and the
 block's constraints hold it false. The Liberty views cannot hold an exception,
 so they give ``scan_out`` arcs from its clock, and the chip must hold those
 paths false in its functional mode.
 
-Views
------
+Closes and views
+----------------
 
-``make views`` writes the views of the final database into
-``build/prach_detector/views/``. One session of the router for each corner
-writes that corner's Liberty model and SPEF with that corner alone loaded,
-because with several corners loaded every view gets the slow corner's clock to
-output. One more session writes the abstract and the constraints.
+The first close is the signed-off layout of R09. The ECO on the late kit update
+(see Late kit update ECO) started from that database and changed cells only. It
+swapped the 130 delay gates and drive-16 cells in place, added 203 buffers
+(178 for hold, 25 for slew and capacitance), resized 35 cells and moved one
+buffer, 369 of 56,452 instances (0.65%, fill aside, R13). The changes are
+spread over the core, and ``eco/changed_instances.txt`` lists them with their
+cells.
+Outline, pins, macros and straps are those of the first close, and the
+floorplan check compares every macro of the ECO with the signed-off layout.
+Its timing, electrical and physical checks pass (R13), but it is not signed
+off, because one item of the sign-off's frozen-logic check cannot read this
+kind of change.
+
+The chip takes the first close's views with the installed kit, and the ECO's
+views once it moves to the updated kit. The two sets must not be mixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - close
+     - kit
+     - made by
+     - folder
+   * - first close (R09)
+     - as installed
+     - ``make views``
+     - ``build/prach_detector/views/``
+   * - ECO (R13)
+     - updated, without the delay gates and drive-16 cells and with 12% more
+       capacitance on Metal1 to Metal5
+     - ``make eco-views``
+     - ``build/prach_detector_eco/views/``
+
+Each folder holds the same set of files.
 
 .. list-table::
    :header-rows: 1
@@ -297,33 +503,27 @@ output. One more session writes the abstract and the constraints.
    * - ``prach_detector_func.sdc``, ``prach_detector_shift.sdc``
      - the block's constraints of each mode as the layout was closed
 
+- One session of the router for each corner writes that corner's Liberty
+  model and SPEF with that corner alone loaded, because with several corners
+  loaded every view gets the slow corner's clock-to-output. One more session
+  writes the abstract and the constraints. No session changes the database.
 - The Liberty models are written from the functional constraints without the
   block's input driver, since the chip times its own driver into each arc.
   They hold no OCV derate, port delay or path exception, and the chip applies
   its own. Of the exceptions, the crossings between ``clk`` and ``ring_clk``
   never reach a port, and ``scan_out`` is covered above.
-- Each SPEF comes from one extraction with the kit's rules, which have a single
-  nominal corner, so all three hold the same RC. Sign-off extracts slow with
-  maximum RC and fast with minimum RC by its own rules, about 11% from
-  nominal, and the block is judged by its timing.
+- Each SPEF comes from one extraction with the kit's rules (the updated rules
+  for the ECO), which have a single nominal corner, so all three hold the same
+  RC. Sign-off extracts slow with maximum RC and fast with minimum RC by its
+  own rules, about 11% from nominal, and the block is judged by its timing.
 - The constraints are written after reading, with the clocks propagated. Each
   port delay refers to the clock pin of one register near the mean arrival at
   slow (``-reference_pin``). They keep the block's drive-4 input driver and
   20 fF loads, which the chip replaces with its own.
 - The make fails if the abstract holds any TopMetal2 shape.
 
-Each session reads the database and changes nothing in it. Two builds from the
-same database gave the same files byte for byte, with 4 threads and with 2,
-and the views take about 40 s with 4 threads. We read the abstract and the
-three models back in OpenROAD, and timed the netlist view with the functional
-constraints and the slow SPEF, without an error. No chip-level run has used
-the views yet.
-
-``make eco-views`` writes the same set of views for the ECO on the late kit
-update into ``build/prach_detector_eco/views/``, with the updated kit's cell
-Liberty and extraction rules (``doc/eco.rst``). Outline, pins, abstract and
-port timing are those of the first close within the ECO's changes, and the
-chip takes the ECO's views once it moves to the updated kit.
+``make views-check`` and ``make eco-views-check`` read each set of views back
+and fail where a view is missing or cannot be read.
 
 Estimates
 ---------
@@ -337,8 +537,9 @@ Estimates
   SRAM's fast view is at -55 C, while the cells' is at -40 C.
 - No path between a port and its register passes through a macro, so the
   port arcs of the views rest on the cells' views alone.
-- The drop shares above rest on the estimate of the floorplan note, until the
-  workload gives the power and the chip gives its TopMetal2 pitch.
+- The strap term of the drop rests on the floorplan's sizing density, and the
+  measured drop on feeds along every strap, until the chip gives its TopMetal2
+  pitch.
 
 Open points
 -----------
@@ -348,3 +549,4 @@ Open points
   layers up over the block.
 - The chip's TopMetal2 pitch is not known yet. The drop share of the block
   holds up to 500 um.
+- The ECO is not signed off (see Closes and views).
