@@ -69,7 +69,7 @@ signoff-first: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
 	$(MAKE) -k layout-checks scan-flush four-state-reset
 
-signoff-eco: $(ECO_RESULTS_DIR)/6_final.gds
+signoff-eco: $(ECO_RESULTS_DIR)/6_final.gds $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml
 	$(MAKE) -k eco-checks
 

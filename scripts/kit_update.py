@@ -17,6 +17,7 @@ FACTOR = Decimal("1.12")
 SCALED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SCALED_LEVELS = (1, 2, 3, 4, 5)
 MAIN_CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+DROPPED_LIB = os.path.join("lib", "dropped_cells_{corner}.lib")
 CELL_LEF = os.path.join("lef", "sg13g2_stdcell.lef")
 TECH_LEF = os.path.join("lef", "sg13g2_tech.lef")
 RC_SCRIPT = "setRC.tcl"
@@ -137,6 +138,49 @@ def cut_blocks(text, blocks):
 
 def block_texts(text, blocks):
     return {name: text[start:end] for name, start, end in blocks}
+
+
+# DROPPED CELLS
+# A Liberty of the dropped cells alone, taken from the kit for each main
+# corner, lets the signed-off start be read beside the updated kit. Its
+# library is renamed, so that it never stands in for the kit's.
+LIBRARY_LINE = re.compile(r"^library\s*\(\s*(\S+?)\s*\)\s*\{", re.M)
+
+
+def dropped_library(text, corner):
+    blocks = liberty_cells(text)
+    kept = []
+    position = 0
+    for name, start, end in blocks:
+        if name not in BANNED_CELLS:
+            kept.append(text[position:start])
+            position = end
+    kept.append(text[position:])
+    new_text = "".join(kept)
+    match = LIBRARY_LINE.search(new_text)
+    if match is None:
+        raise KitError(f"no library line at {corner}")
+    return new_text[:match.start(1)] + f"sg13g2_dropped_cells_{corner}" + new_text[match.end(1):]
+
+
+def check_dropped(platform, out):
+    problems = []
+    for corner in MAIN_CORNERS:
+        kit_text = read_text(os.path.join(platform, "lib", f"sg13g2_stdcell_{corner}.lib"))
+        name = DROPPED_LIB.format(corner=corner)
+        new_text = read_text(os.path.join(out, name))
+        kit_cells = block_texts(kit_text, liberty_cells(kit_text))
+        new_cells = block_texts(new_text, liberty_cells(new_text))
+        if sorted(new_cells) != sorted(BANNED_CELLS):
+            problems.append(f"{name}: holds {', '.join(sorted(new_cells))}, not the dropped cells alone")
+        for cell in sorted(set(new_cells) & set(BANNED_CELLS)):
+            if new_cells[cell] != kit_cells.get(cell):
+                problems.append(f"{name}: {cell} differs from the kit")
+        match = LIBRARY_LINE.search(new_text)
+        if match is None or match.group(1) != f"sg13g2_dropped_cells_{corner}":
+            problems.append(f"{name}: library is not named sg13g2_dropped_cells_{corner}")
+        print(f"  {name}: {len(new_cells)} cells")
+    return problems
 
 
 # NUMBERS
@@ -392,6 +436,13 @@ def write_update(platform, out):
         write_text(os.path.join(out, name), new_text)
         print(f"  {name}: {len(removed)} of {len(blocks)} removed, {len(blocks) - len(removed)} kept")
 
+    print("Dropped cells")
+    for corner in MAIN_CORNERS:
+        text = read_text(os.path.join(platform, "lib", f"sg13g2_stdcell_{corner}.lib"))
+        name = DROPPED_LIB.format(corner=corner)
+        write_text(os.path.join(out, name), dropped_library(text, corner))
+        print(f"  {name}: {len(BANNED_CELLS)} cells from the kit")
+
     print("Router RC")
     text = read_text(os.path.join(platform, RC_SCRIPT))
     new_text, scaled = scale_rc(text)
@@ -432,6 +483,8 @@ def check_update(platform, out):
             elif new_cells[cell] != kit_cells[cell]:
                 problems.append(f"{name}: {cell} differs from the kit")
         print(f"  {name}: {len(new_cells)} cells, {len(kit_cells) - len(new_cells)} fewer than the kit")
+
+    problems += check_dropped(platform, out)
 
     problems += check_rc(read_text(os.path.join(platform, RC_SCRIPT)),
                          read_text(os.path.join(out, RC_SCRIPT)))

@@ -8,10 +8,13 @@ gds = "build/prach_detector_eco/6_final.gds"
 
 # ECO
 # The ECO may resize cells and add buffers on the signed-off database, and
-# nothing else. Pins, outline and every register stay.
+# nothing else. Pins, outline, every register and the clock tree stay, and
+# so do the layers that only the grid uses. It swaps no clock buffer, since
+# the tree was built without the drive-16 cells.
 [frozen]
 start = "build/prach_detector/6_final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
 reason = "the late kit update is taken by ECO on the signed-off database"
 
 # ECO TARGET
@@ -25,23 +28,28 @@ max = 5645
 # UPDATED KIT
 # scripts/kit_update.py writes the cells' Liberty and LEF without the delay
 # gates and drive-16 cells, and the extraction rules with 12% more
-# capacitance on Metal1 to Metal5.
+# capacitance on Metal1 to Metal5. The Liberty of the five dropped cells
+# alone, from the kit, lets the signed-off start be read, and make
+# count-banned holds the ECO to none of them.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
 lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+extra_lib = ["build/kit_update/lib/dropped_cells_slow_1p08V_125C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
 lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+extra_lib = ["build/kit_update/lib/dropped_cells_typ_1p20V_25C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
 lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+extra_lib = ["build/kit_update/lib/dropped_cells_fast_1p32V_m40C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # The updated cell LEF differs from the kit's only by the five cells that it
