@@ -3,6 +3,8 @@
 # Liberty and LEF without the delay gates and drive-16 cells, and the RC
 # values and extraction rules with 12% more capacitance on Metal1 to Metal5.
 # Only the files that change are written, and the rest comes from the kit.
+# The five dropped cells are also written alone, from the kit, for each
+# corner, so that sign-off can read the signed-off start beside the update.
 KIT_UPDATE_DIR := build/kit_update
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/, setRC.tcl rcx_patterns.rules IHP_rcx_patterns.rules \
                       lef/sg13g2_stdcell.lef $(addprefix lib/sg13g2_stdcell_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m40C.lib))
@@ -12,12 +14,14 @@ $(KIT_UPDATE_DIR)/kit_update.inputs: FORCE
 	@scripts/stage_inputs.sh $@ scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(wildcard $(PLATFORM_DIR)/lib/sg13g2_stdcell_*.lib)
 
-$(KIT_UPDATE_FILES) &: $(KIT_UPDATE_DIR)/kit_update.inputs
+KIT_DROPPED_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_UPDATE_DIR)/lib/dropped_cells_$(corner).lib)
+
+$(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS) &: $(KIT_UPDATE_DIR)/kit_update.inputs
 	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_UPDATE_DIR)
 	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --check $(KIT_UPDATE_DIR)
 
 .PHONY: kit-update eco eco-list
-kit-update: $(KIT_UPDATE_FILES)
+kit-update: $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)
 
 # ECO
 # The ECO starts from the signed-off database of the first close and writes
@@ -78,8 +82,8 @@ ECO_CHECK_ENV = SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAS
   CHECK_SDC=$(SDC_FILE) LAYER_MAP=$(LAYER_MAP) BANNED_LIMITS="0 0"
 ECO_LAYOUT_CHECKS := $(addprefix eco-,$(LAYOUT_CHECKS))
 
-.PHONY: eco-checks eco-changes $(ECO_LAYOUT_CHECKS)
-eco-checks: $(ECO_LAYOUT_CHECKS) eco-changes
+.PHONY: eco-checks eco-changes eco-floorplan $(ECO_LAYOUT_CHECKS)
+eco-checks: $(ECO_LAYOUT_CHECKS) eco-changes eco-floorplan
 	$(MAKE) scan-flush four-state-reset NETLIST_CHECK_DIR=$(ECO_RESULTS_DIR)
 
 # Each change must be a resize within one function, a swap of a dropped cell,
@@ -87,6 +91,17 @@ eco-checks: $(ECO_LAYOUT_CHECKS) eco-changes
 eco-changes: $(ECO_RESULTS_DIR)/6_final.def
 	python3 scripts/check_eco_changes.py $(ECO_RESULTS_DIR)/changed_instances.txt \
 	  --start-count $$(sed -n 's/^Changed instances: [0-9]* of \([0-9]*\) .*/\1/p' $(ECO_RESULTS_DIR)/logs/6_eco.log)
+
+# The floorplan check on the ECO's layout, with every macro's place and
+# orientation compared with the signed-off layout's. ECO_FLOORPLAN_DEF can
+# name another layout, such as one made by tests/cases/eco_macro_moved.sed.
+ECO_FLOORPLAN_DEF ?= $(ECO_RESULTS_DIR)/6_final.def
+
+eco-floorplan: $(ECO_FLOORPLAN_DEF) $(RESULTS_DIR)/6_final.def
+	@mkdir -p $(ECO_RESULTS_DIR)/reports
+	CHECK_DEF=$< START_DEF=$(RESULTS_DIR)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_RESULTS_DIR)/reports/6_final_floorplan.rpt 2>&1 || { grep "^Check\|^  \|^Floorplan" $(ECO_RESULTS_DIR)/reports/6_final_floorplan.rpt; exit 1; }
+	@grep "^Macros compared\|^Floorplan check" $(ECO_RESULTS_DIR)/reports/6_final_floorplan.rpt
 
 $(ECO_LAYOUT_CHECKS): eco-%: $(ECO_RESULTS_DIR)/6_final.def $(ECO_RESULTS_DIR)/6_final.gds
 	@mkdir -p $(ECO_RESULTS_DIR)/reports

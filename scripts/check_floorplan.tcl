@@ -144,6 +144,58 @@ foreach first $names {
 }
 judge macros $problems
 
+# MACROS AGAINST THE START
+# An ECO leaves every macro where the signed-off layout has it. START_DEF
+# names that layout, whose components are read as text.
+proc start_macros {def_file master} {
+  set handle [open $def_file r]
+  set text [read $handle]
+  close $handle
+  set first [string first "\nCOMPONENTS " $text]
+  set last [string first "\nEND COMPONENTS" $text]
+  if {$first < 0 || $last < $first} {
+    error "$def_file has no COMPONENTS section"
+  }
+  set found [dict create]
+  foreach entry [split [string range $text $first $last] ";"] {
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $entry -> name cell status x y orient]
+        && $cell eq $master} {
+      dict set found [string map {\\ {}} $name] [list $x $y $orient]
+    }
+  }
+  return $found
+}
+
+if {[info exists ::env(START_DEF)]} {
+  set problems {}
+  set start [start_macros $::env(START_DEF) $sram_master]
+  if {[dict size $start] != 10} {
+    lappend problems "the start holds [dict size $start] macros, not 10"
+  }
+  set orient_names {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [plain_name $inst]
+    if {![dict exists $start $name]} {
+      lappend problems "$name is not in the start"
+      continue
+    }
+    lassign [dict get $start $name] x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y} {
+      lappend problems [format "%s is at (%.2f %.2f) um, the start has it at (%.2f %.2f)" \
+                          $name [um $now_x] [um $now_y] [um $x] [um $y]]
+    }
+    if {[dict get $orient_names $orient] ne [$inst getOrient]} {
+      lappend problems "$name is [$inst getOrient], the start has [dict get $orient_names $orient]"
+    }
+  }
+  puts "Macros compared with $::env(START_DEF): [dict size $start]"
+  judge macros-against-start $problems
+}
+
 # MACRO ARRANGEMENT
 proc box_of {unit index} {
   if {![dict exists $::macros "$unit $index"]} {
