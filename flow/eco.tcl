@@ -145,14 +145,43 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt
 read_eco_parasitics
 
 # LATE ELECTRICAL REPAIR
+# The repair before routing sees a new net by its estimate, and routing made
+# some of them far heavier (R13: max_cap15424/X estimated at 158 fF when it
+# was inserted, 291 fF of 300 fF at sign-off). The extracted wires are
+# therefore repaired once more with a margin of their own, and only where this
+# changes a cell are the nets routed again.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc late_repair {margin} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_mode shift
+  set_case_analysis 1 [get_ports scan_en]
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+set late_margin 15
 for {set round 0} {$round < 2} {incr round} {
-  set violations [electrical_violations]
-  puts "Electrical violations after routing: $violations"
-  if {$violations == 0} {
+  puts "Electrical violations after routing: [electrical_violations]"
+  set before [cell_masters]
+  global_route -start_incremental
+  late_repair $late_margin
+  if {[cell_masters] eq $before} {
+    puts "Late repair at a margin of $late_margin%: nothing to change"
+    global_route -end_incremental
     break
   }
-  global_route -start_incremental
-  repair_electrical
   legalize_changes $start_cells
   global_route -end_incremental -guide_file $::env(RESULTS_DIR)/route.guide
   repair_antennas sg13g2_antennanp -ratio_margin 10
