@@ -153,3 +153,78 @@ Second review
        the pass-2 end record gives the result for the whole search.
      - run ``test=overrun`` (pass-1 records clear, every pass-2 record
        flagged)
+
+Closure review
+--------------
+
+A review of the signed-off first close and the ECO raised the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - The ECO's ``[frozen]`` logic item read the signed-off start with the
+       updated Liberty alone, which lacks the five dropped cells, so every
+       swapped cell and every register behind one counted as changed (1,224
+       changes in R13).
+     - high
+     - The kit-update step writes a Liberty of the dropped cells alone from
+       the kit, and the ECO's corners take it as ``extra_lib``. A dropped
+       cell left in the ECO is then caught by ``make eco-count_banned`` with
+       limits of 0 and 0, not by the size check.
+     - R14 (``frozen`` passes with no exception), ``scripts/kit_update.py
+       --check``
+   * - F2
+     - Only logic, ports, pins, pin order and outline were held through the
+       ECO. The grid, the clock tree and the macros could move unseen.
+     - medium
+     - ``[frozen]`` also holds ``clock_tree`` and the layers TopMetal1 and
+       TopVia1. The floorplan check compares each macro's place and
+       orientation with the signed-off layout.
+     - R14 (``frozen``, 8 items), ``make eco-floorplan``, which fails on
+       ``tests/cases/eco_macro_moved.sed``
+   * - F3
+     - R13 left ``max_cap15424/X`` at 291 fF of 300 fF (97%). The repair
+       before routing saw the new net at 158 fF, and the repair after
+       routing acted only on nets over their limit.
+     - medium
+     - After routing, slew and capacitance are repaired once more on the
+       extracted wires with a margin of 15%, and only changed nets are
+       routed again.
+     - R14 (worst capacitance 81% and slew 73% of their limits at slow,
+       against 97% and 75% in R13)
+   * - F4
+     - The pending row ``lock_cells`` named no failing check.
+     - low
+     - The row is removed. The specification gives about 43,800 cells at
+       ``LANES`` = 2 as the planned size, as corrected by R01, under the
+       ceiling of 62,000.
+     - ``size`` in every whole run
+   * - F5
+     - ``doc/floorplan.rst`` gave the outline, macro places and channels of a
+       netlist from before RTL freeze.
+     - low
+     - Every figure now comes from R09's layout and names its run, with the
+       clock figures of R09.
+     - ``make check-floorplan`` on the frozen layout, R09
+   * - F6
+     - Two GDS merges of one layout differed in their timestamps.
+     - low
+     - The merge writes no dates.
+     - two merges of R10's layout equal byte for byte, and R15
+   * - F7
+     - The four-state reset run kept the ``clk`` side idle, so a capture or
+       search register without reset went unseen unless it reached the
+       result port.
+     - medium
+     - The run sets up a search over the ring, feeds chips and a strobe, and
+       checks ``result_data`` whenever ``result_valid`` is 1 through a whole
+       search of both passes.
+     - ``make four-state-reset``, which fails on three bad netlists in
+       ``tests/cases/`` (one of them passed the idle run)

@@ -21,11 +21,17 @@ Updated kit
   and clock wire averages, times 1.12,
 - both copies of the extraction rules with every capacitance value of the
   Metal1 to Metal5 tables times 1.12. Resistance is unchanged, and so are the
-  TopMetal layers.
+  TopMetal layers,
+- for the slow, typical and fast corners, a Liberty of the five dropped cells
+  alone, taken unchanged from the kit under a library name of its own
+  (``dropped_cells_<corner>.lib``). Sign-off needs it to read the signed-off
+  start, and nothing in the ECO is timed with it.
 
 ``--check`` compares a written copy with the kit, and fails on a banned cell
-left in, a cell lost, or a value that is not exactly 1.12 times the kit's.
-It was seen to fail on a copy with one rules value left unscaled.
+left in, a cell lost, a value that is not exactly 1.12 times the kit's, or a
+dropped-cell Liberty that holds other cells, differs from the kit or keeps
+the kit's library name. It was seen to fail on a copy with one rules value
+left unscaled, and on a dropped-cell Liberty under the kit's library name.
 
 ECO steps
 ---------
@@ -45,19 +51,31 @@ writes ``build/prach_detector_eco``.
    nets.
 4. Every cell that did not change is locked while new and resized cells are
    legalized, so nothing else moves.
-5. Only the changed nets are routed again, antennas are repaired, and
-   another round of repair and routing follows while any electrical limit is
-   broken on the extracted routes.
-6. Fill is placed again, and the list of changed instances is written. Fill
+5. Only the changed nets are routed again and antennas are repaired.
+6. The routed layout is extracted, and slew and capacitance are repaired
+   once more on the extracted wires with a margin of 15%. Only where this
+   changes a cell are the nets routed again, for at most two rounds. The
+   repair before routing sees a net that it creates by its estimate, and
+   routing can make that net far heavier, so this margin keeps every driver
+   below 90% of its limits at sign-off.
+7. Fill is placed again, and the list of changed instances is written. Fill
    cells are left out of that list.
 
 The ECO is signed off by ``signoff/prach_detector_eco.toml``, which has the
 limits of the first close, the updated kit's Liberty and extraction rules for
-each corner, its cell LEF, and a ``[frozen]`` table that holds logic, ports,
-pins, pin order and outline to the signed-off layout. ``make signoff`` runs
-the first close and then the ECO, each followed by the project's own
-checks, and for the ECO the kit-update cell count must be zero.
-``make eco-views`` writes the ECO's hand-off views.
+each corner with the dropped cells' Liberty beside them, and a ``[frozen]``
+table. That table holds logic, ports, pins, pin order, outline and the clock
+tree to the signed-off layout, and the layers that only the grid uses
+(TopMetal1 and TopVia1). The ECO swaps no clock buffer, because the tree was
+built without the drive-16 cells. A dropped cell left in the ECO would pass
+the size check, since its Liberty is now read, so ``make eco-count_banned``
+(``scripts/count_banned.tcl`` with limits of 0 and 0) is the check that none
+is left. The macros' places and orientations are compared with the
+signed-off layout by ``make eco-floorplan``, the floorplan check with
+``START_DEF`` set, which fails on a macro moved by one site
+(``tests/cases/eco_macro_moved.sed``). ``make signoff`` runs the first close
+and then the ECO, each followed by the project's own checks, the two above
+included. ``make eco-views`` writes the ECO's hand-off views.
 
 Results
 -------

@@ -137,3 +137,13 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.089
      - ``r12_eco_signoff.rst``
+   * - R14
+     - a1a18ec
+     - ECO with the dropped cells' Liberty and a late repair margin, sign-off logic, timing and frozen only
+     - +0.431
+     - 0
+     - +0.099
+     - none
+     - not run
+     - 1.089
+     - ``r14_eco_margin.rst``
