@@ -73,6 +73,13 @@ signoff-eco: $(ECO_RESULTS_DIR)/6_final.gds $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml
 	$(MAKE) -k eco-checks
 
+# HAND-OFF
+# Both closes' views, each read back as the chip reads it, and the ECO's
+# list of changed instances.
+.PHONY: handoff
+handoff: views eco-views eco-list
+	$(MAKE) -k views-check eco-views-check
+
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the RTL and its testbench, the flow runs through
 # global placement with its checks and the equivalence proof, and the early

@@ -522,8 +522,25 @@ Each folder holds the same set of files.
   20 fF loads, which the chip replaces with its own.
 - The make fails if the abstract holds any TopMetal2 shape.
 
-``make views-check`` and ``make eco-views-check`` read each set of views back
-and fail where a view is missing or cannot be read.
+``make views-check`` and ``make eco-views-check`` (``scripts/check_views.tcl``)
+read each set of views back as the chip reads it, and fail where a view is
+missing, cannot be read or disagrees:
+
+- The netlist is linked with the kit's cells and the SRAM, and its ports are
+  the abstract's pins and the Liberty model's pins.
+- The abstract has the die's size, each port as one pin on its edge and
+  layer, VDD and VSS as TopMetal1 straps over the core, obstructions over
+  the outline on Metal1 to TopMetal1, and nothing above TopMetal1.
+- Each corner's Liberty model is timed as a cell in a small top with
+  ``constraints/func.sdc``, and its setup and hold slack at 12 ports of every
+  interface is compared with flat timing of the netlist and that corner's
+  SPEF. The mean arrival at the budgets' reference register is added to the
+  top's slack, since the budgets count from it. The tolerance is 20 ps. The
+  largest difference on the release views is given in the README.
+
+Each check was seen to fail on a bad copy of a view made by one of
+``tests/cases/views_*``. The GDS and the SDC views are not checked there, and
+neither is shift-mode timing.
 
 Estimates
 ---------

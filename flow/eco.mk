@@ -139,7 +139,7 @@ $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(
 
 ECO_BLOCK_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN_NAME), .lef _func.sdc _shift.sdc)
 
-$(ECO_BLOCK_VIEWS) &: $(ECO_RESULTS_DIR)/6_final.odb $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
+$(ECO_BLOCK_VIEWS) &: $(ECO_RESULTS_DIR)/6_final.odb $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_INPUTS)
 	$(call eco_view_session,block,$(ECO_BLOCK_VIEWS))
 	@! grep -q "LAYER TopMetal2" $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  || { rm -f $(ECO_BLOCK_VIEWS); echo "the abstract holds TopMetal2, which belongs to the chip"; exit 1; }
@@ -151,3 +151,32 @@ $(ECO_VIEWS_DIR)/$(DESIGN_NAME).v: $(ECO_RESULTS_DIR)/6_final.v
 $(ECO_VIEWS_DIR)/$(DESIGN_NAME).gds: $(ECO_RESULTS_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The view checks of flow/views.mk on the ECO's views, with the updated kit's
+# cell LEF and Liberty. ECO_VIEW_CHECK_LEF, ECO_VIEW_CHECK_NETLIST and
+# ECO_VIEW_CHECK_LIB_<corner> can name another file.
+ECO_VIEW_CHECK_DIR := $(ECO_RESULTS_DIR)/reports/views
+ECO_VIEW_CHECK_LEF ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef
+ECO_VIEW_CHECK_NETLIST ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME).v
+ECO_VIEW_CHECK_LIB_slow ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
+ECO_VIEW_CHECK_LIB_typ ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_typ.lib
+ECO_VIEW_CHECK_LIB_fast ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+
+ECO_VIEW_CHECK_FILES = CHECK_CELL_LEF=$(KIT_UPDATE_DIR)/lef/sg13g2_stdcell.lef CHECK_LEF=$(ECO_VIEW_CHECK_LEF) \
+  CHECK_NETLIST=$(ECO_VIEW_CHECK_NETLIST)
+ECO_VIEW_CHECKS := $(addprefix eco-views-check-,netlist abstract $(VIEW_CORNERS))
+
+.PHONY: eco-views-check $(ECO_VIEW_CHECKS)
+eco-views-check: $(ECO_VIEW_CHECKS)
+
+eco-views-check-netlist: $(ECO_VIEW_FILES)
+	$(call view_check,netlist,,$(ECO_VIEW_CHECK_DIR),$(ECO_VIEW_CHECK_FILES) CHECK_LIBS="$(ECO_VIEW_LIBS_slow)")
+
+eco-views-check-abstract: eco-views-check-netlist
+	$(call view_check,abstract,,$(ECO_VIEW_CHECK_DIR),$(ECO_VIEW_CHECK_FILES))
+
+$(addprefix eco-views-check-,$(VIEW_CORNERS)): eco-views-check-%: eco-views-check-netlist
+	$(call view_check,flat,$*,$(ECO_VIEW_CHECK_DIR),$(ECO_VIEW_CHECK_FILES) CHECK_LIBS="$(ECO_VIEW_LIBS_$*)" \
+	  CHECK_SPEF=$(ECO_VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
+	$(call view_check,liberty,$*,$(ECO_VIEW_CHECK_DIR),$(ECO_VIEW_CHECK_FILES) CHECK_LIB=$(ECO_VIEW_CHECK_LIB_$*) \
+	  CHECK_CELL_LIB=$(firstword $(ECO_VIEW_LIBS_$*)))

@@ -55,3 +55,48 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.v
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# VIEW CHECKS
+# scripts/check_views.tcl reads each view back once as the chip reads it: the
+# netlist with the kit's cells and the SRAM, the abstract over the kit's LEF,
+# and each corner's Liberty model in a small top, timed with the block's own
+# constraints and compared with flat timing of the netlist and that corner's
+# SPEF. VIEW_CHECK_LEF, VIEW_CHECK_NETLIST and VIEW_CHECK_LIB_<corner> can name
+# another file, such as a copy made by one of tests/cases/views_*.
+VIEW_CHECK_DIR := $(REPORTS_DIR)/views
+VIEW_CHECK_LEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_CHECK_NETLIST ?= $(VIEWS_DIR)/$(DESIGN_NAME).v
+VIEW_CHECK_LIB_slow ?= $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
+VIEW_CHECK_LIB_typ ?= $(VIEWS_DIR)/$(DESIGN_NAME)_typ.lib
+VIEW_CHECK_LIB_fast ?= $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+
+# Each session writes its report, of which make shows the figures, the
+# problems and the verdict. $(1) is the session, $(2) the corner, $(3) the
+# report folder and $(4) the files that it reads.
+view_summary = sed -n '/^port /,/^Compared/p' $(1); grep "^Netlist:\|^Outline:\|^Pins:\|^Supply:\|^Obstructions:\|^Reference\|^View check\|^  \|^\[ERROR" $(1) | grep -v "^  sg13g2\|^  RM_" || tail -5 $(1)
+
+define view_check
+	@mkdir -p $(3)
+	$(4) VIEW_CHECK=$(1) VIEW_CORNER=$(2) CHECK_DIR=$(3) $(OPENROAD) scripts/check_views.tcl \
+	  > $(3)/$(1)$(if $(2),_$(2)).rpt 2>&1 || { $(call view_summary,$(3)/$(1)$(if $(2),_$(2)).rpt); exit 1; }
+	@$(call view_summary,$(3)/$(1)$(if $(2),_$(2)).rpt)
+endef
+
+VIEW_CHECK_FILES = CHECK_CELL_LEF=$(SC_LEF) CHECK_LEF=$(VIEW_CHECK_LEF) CHECK_NETLIST=$(VIEW_CHECK_NETLIST)
+VIEW_CHECKS := $(addprefix views-check-,netlist abstract $(VIEW_CORNERS))
+
+.PHONY: views-check $(VIEW_CHECKS)
+views-check: $(VIEW_CHECKS)
+
+views-check-netlist: $(VIEW_FILES)
+	$(call view_check,netlist,,$(VIEW_CHECK_DIR),$(VIEW_CHECK_FILES) CHECK_LIBS="$(VIEW_LIBS_slow)")
+
+views-check-abstract: views-check-netlist
+	$(call view_check,abstract,,$(VIEW_CHECK_DIR),$(VIEW_CHECK_FILES))
+
+# The flat session leaves its figures for the Liberty session of its corner.
+$(addprefix views-check-,$(VIEW_CORNERS)): views-check-%: views-check-netlist
+	$(call view_check,flat,$*,$(VIEW_CHECK_DIR),$(VIEW_CHECK_FILES) CHECK_LIBS="$(VIEW_LIBS_$*)" \
+	  CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
+	$(call view_check,liberty,$*,$(VIEW_CHECK_DIR),$(VIEW_CHECK_FILES) CHECK_LIB=$(VIEW_CHECK_LIB_$*) \
+	  CHECK_CELL_LIB=$(firstword $(VIEW_LIBS_$*)))

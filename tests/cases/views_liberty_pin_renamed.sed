@@ -1,0 +1,1 @@
+s/^    pin("result_valid") {$/    pin("result_valid_q") {/
