@@ -80,16 +80,19 @@ included. ``make eco-views`` writes the ECO's hand-off views.
 Results
 -------
 
-The ECO ran on the database of R09, rebuilt in R10. Its whole sign-off runs
-R12 and R13 (``runs/r12_eco_signoff.rst``) passed every check but the
-``[frozen]`` logic item described below, so the ECO is not signed off.
+The ECO runs on the signed-off database of the first close. The release run
+R15 (``runs/r15_release.rst``) rebuilt both from a clean checkout and gave
+SIGNOFF PASS on the ECO with all 31 checks, ``frozen`` and the ECO's own
+target on changed cells among them, and the project's ECO checks passed.
+R14 (``runs/r14_eco_margin.rst``) found the causes of the two earlier
+misses, and R11 to R13 (``runs/r12_eco_signoff.rst``) record the first runs.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - first close (R09)
-     - ECO (R13)
+     - first close (R15)
+     - ECO (R15)
    * - setup slack at slow
      - +0.722 ns
      - +0.431 ns
@@ -100,8 +103,17 @@ R12 and R13 (``runs/r12_eco_signoff.rst``) passed every check but the
      - 124 and 6
      - 0 and 0
    * - instances changed, fill aside
-     - 
+     -
      - 369 of 56,452 (0.65%)
+   * - changed cells by sign-off's count (target at most 5,645)
+     -
+     - 386
+   * - worst capacitance and slew, share of the limit at slow
+     - 79.4% and 71.8%
+     - 81.1% and 72.9%
+   * - static drop on VDD
+     - 0.055%
+     - 0.058%
    * - power on the workload, typical
      - 45.05 mW
      - 45.88 mW
@@ -110,14 +122,10 @@ Of the 369 changes, 130 are the swapped cells (124 delay gates, five
 buffers and one inverter of drive 16), 35 are cells resized by the repair,
 203 are added buffers (178 for hold, 25 for slew and capacitance), and one
 buffer moved. No instance was removed. Of the registers, one scan flop was
-sized up, and all keep their names.
+sized up, and all keep their names. Sign-off's own count is 386, since
+it counts the 17 resized cells whose origin moved as moved as well.
 
-The sign-off command's ``[frozen]`` logic item cannot judge this ECO. It
-reads the signed-off start with the updated Liberty, which no longer holds
-the dropped cells, so every swapped cell reads as removed and every register
-behind one as changed. The item stands in ``signoff/pending`` with a
-``tool:`` reason. In its place the same run proves the ECO netlist equal to
-synthesis and to the RTL, and ``make eco-changes`` holds the list of changed
-instances to resizes within one function, swaps of dropped cells and added
-buffers, with none removed. That check fails on
-``tests/cases/eco_changes_bad.txt``.
+The worst added driver of R13, ``max_cap15424/X`` at 97% of its
+capacitance limit, was a buffer that the repair before routing sized
+against an estimate of half its routed load. The late repair on the
+extracted wires now resizes it, and no driver is above 90% of its limits.

@@ -10,8 +10,9 @@ Liberty timing models, SPEF and constraints. It uses Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
 The figures here belong to the first close, signed off in R09 and rebuilt line
-for line in R10, and each names the report that gave it. A figure of the ECO
-on the late kit update is marked R13. The sides below are for orientation R0.
+for line in R10 and in the release run R15, and each names the report that
+gave it. A figure of the ECO on the late kit update comes from R15 and is
+marked so. The sides below are for orientation R0.
 
 Outline and pins
 ----------------
@@ -186,7 +187,7 @@ gave at least 27.74 ns of setup slack and 0.095 ns of hold slack at every port
 in that mode. ``scan_en`` and ``test_mode`` are held by case analysis in both
 modes and have no budget.
 
-In the ECO (R13) none of the ``func`` margins above moved by more than
+In the ECO (R15) none of the ``func`` margins above moved by more than
 0.08 ns, except that ``result_ready`` gained 0.42 ns. ``ring_in`` hold stays
 the smallest at 0.099 ns, and in ``shift`` every port keeps at least 27.76 ns
 of setup slack.
@@ -231,7 +232,7 @@ their arcs run from the clock pin and include the block's tree.
      - corner
      - mean arrival, R09 sign-off
      - register skew, R09 clock report
-     - mean arrival, R13 sign-off (ECO)
+     - mean arrival, R15 sign-off (ECO)
    * - ``clk``
      - slow
      - 2.771 ns
@@ -329,7 +330,7 @@ follows.
 
 The R09 sign-off measured 0.661 mV (0.055%) on VDD and 0.547 mV (0.046%) on
 VSS with the workload's power, feeding every TopMetal1 strap along its whole
-length (R13 gave 0.69 mV on VDD). A strap fed only at crossings Q apart adds
+length (R15 gave 0.69 mV on VDD). A strap fed only at crossings Q apart adds
 its own drop between them. Floorplan, power grid and clock plan, section
 Static drop, puts the whole block at 2.6 mV (0.22%) for Q = 500 um and
 20.3 mV (1.7%) for feeds at the north and south edges only. That estimate
@@ -355,7 +356,7 @@ block stays inside its share up to 500 um with a wide margin.
 The workload run (``test=workload``) delivers a chip every 30.6 cycles, as the
 front end does, and its searches find four detections in each pass. Its
 activity comes from a run without cell delays, so glitch power is left out.
-The ECO draws 45.88 mW on the same run (R13).
+The ECO draws 45.88 mW on the same run (R15).
 
 Reset
 -----
@@ -452,14 +453,14 @@ The first close is the signed-off layout of R09. The ECO on the late kit update
 (see Late kit update ECO) started from that database and changed cells only. It
 swapped the 130 delay gates and drive-16 cells in place, added 203 buffers
 (178 for hold, 25 for slew and capacitance), resized 35 cells and moved one
-buffer, 369 of 56,452 instances (0.65%, fill aside, R13). The changes are
+buffer, 369 of 56,452 instances (0.65%, fill aside, R15). The changes are
 spread over the core, and ``eco/changed_instances.txt`` lists them with their
 cells.
 Outline, pins, macros and straps are those of the first close, and the
 floorplan check compares every macro of the ECO with the signed-off layout.
-Its timing, electrical and physical checks pass (R13), but it is not signed
-off, because one item of the sign-off's frozen-logic check cannot read this
-kind of change.
+The ECO is signed off on the updated kit (R15), with the logic, pins, outline,
+clock tree and grid layers held to the first close by the sign-off's
+``[frozen]`` table.
 
 The chip takes the first close's views with the installed kit, and the ECO's
 views once it moves to the updated kit. The two sets must not be mixed.
@@ -475,7 +476,7 @@ views once it moves to the updated kit. The two sets must not be mixed.
      - as installed
      - ``make views``
      - ``build/prach_detector/views/``
-   * - ECO (R13)
+   * - ECO (R15)
      - updated, without the delay gates and drive-16 cells and with 12% more
        capacitance on Metal1 to Metal5
      - ``make eco-views``
@@ -566,4 +567,3 @@ Open points
   layers up over the block.
 - The chip's TopMetal2 pitch is not known yet. The drop share of the block
   holds up to 500 um.
-- The ECO is not signed off (see Closes and views).
