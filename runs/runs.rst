@@ -147,3 +147,23 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - not run
      - 1.089
      - ``r14_eco_margin.rst``
+   * - R15
+     - a3bf9d7
+     - release: ``make signoff`` from a clean clone, both levels (PASS, PASS), then ``make handoff``
+     - +0.722 / +0.431 (ECO)
+     - 0
+     - +0.095 / +0.099 (ECO)
+     - none
+     - 0
+     - 1.089
+     - ``r15_release.rst``
+   * - R16
+     - a3bf9d7
+     - release: ``signoff run --release`` on both levels
+     - +0.722 / +0.431 (ECO)
+     - 0
+     - +0.095 / +0.099 (ECO)
+     - none
+     - 0
+     - 1.089
+     - ``r15_release.rst``
