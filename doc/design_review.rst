@@ -42,8 +42,12 @@ Plan review
        cancellation removes nothing.
      - high
      - Error-feedback rounding per antenna, phase and component.
-     - ``doc/cancellation_study.txt`` (-24 to -3 dB) and run ``test=windows``
-       (a preamble at -15 dB, and a strong and a weak one on one signature)
+     - ``make cancellation-test`` (the model from -24 to -3 dB, eight trials
+       a point: no pass-2 record on h - 1, h or h + 1, and every trial's
+       pass-2 residual below the pass-2 floor, at most 0.50 of it), which
+       ``make cancellation-test-off`` shows failing with cancellation off, and
+       run ``test=windows`` (a preamble at -15 dB, and a strong and a weak one
+       on one signature)
    * - R4
      - SRAM input hold of up to 1.38 ns at slow is not covered by a 0.5 ns
        clock advance.
@@ -130,8 +134,9 @@ Second review
      - high
      - Gains are measured on h - 1, h and h + 1, and each detection is
        cancelled before the next is measured.
-     - ``doc/cancellation_study.txt`` (no pass-2 record on h - 1, h or h + 1
-       at any Ec/N0) and run ``test=windows``
+     - ``make cancellation-test`` (no pass-2 record on h - 1, h or h + 1 at
+       any Ec/N0 from -24 to -3 dB, and the residual below the pass-2 floor)
+       and run ``test=windows``
    * - C2
      - Every 32-bit pattern was a legal detection record, so an end record
        could not be told from a detection.
