@@ -25,8 +25,9 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(SRAM_MASTER)
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # SOURCES
-ifneq ($(wildcard design.json),)
-design = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))')
+DESIGN_JSON ?= design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+design = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(*(v if isinstance(v, list) else [v]))')
 RTL_FILES := $(call design,["files"])
 BENCH_TOP := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
@@ -49,6 +50,7 @@ include flow/flow.mk
 include flow/back.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/eco2.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v
@@ -59,11 +61,12 @@ early: $(RESULTS_DIR)/3_place.def
 
 ci-flow: $(RESULTS_DIR)/3_place.def
 
-# The first close and the ECO on the late kit update are signed off one
-# after the other, each followed by the project's own checks.
-.PHONY: signoff-first signoff-eco
+# The first close, the ECO on the late kit update and the functional ECO of
+# release 1.1 are signed off one after the other, each followed by the
+# project's own checks.
+.PHONY: signoff-first signoff-eco signoff-eco2
 signoff:
-	$(MAKE) -k signoff-first signoff-eco
+	$(MAKE) -k signoff-first signoff-eco signoff-eco2
 
 signoff-first: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
@@ -73,12 +76,16 @@ signoff-eco: $(ECO_RESULTS_DIR)/6_final.gds $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml
 	$(MAKE) -k eco-checks
 
+signoff-eco2: $(ECO2_RESULTS_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME)_eco2.toml
+	$(MAKE) -k eco2-checks
+
 # HAND-OFF
-# Both closes' views, each read back as the chip reads it, and the ECO's
-# list of changed instances.
+# The views of all three levels, each read back as the chip reads it, and
+# the ECOs' lists of changed instances.
 .PHONY: handoff
-handoff: views eco-views eco-list
-	$(MAKE) -k views-check eco-views-check
+handoff: views eco-views eco-list eco2-views eco2-list
+	$(MAKE) -k views-check eco-views-check eco2-views-check
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the RTL and its testbench, the flow runs through
@@ -89,7 +96,20 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out $(RESULTS_DIR)/signoff_function
 
-ci: unit function ci-flow early
+# Release 1.1's bench gates every landing too, on the patched copy, and the
+# constraints of both ECO levels are held to their limits on the netlists
+# that they start from.
+.PHONY: function-eco2 early-eco early-eco2
+function-eco2: eco2-source
+	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only $(FUNCTION_CHECKS) --out $(ECO2_RESULTS_DIR)/signoff_function
+
+early-eco: $(RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --early $< --out $(ECO_RESULTS_DIR)/signoff_early
+
+early-eco2: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
+	signoff run signoff/$(DESIGN_NAME)_eco2.toml --early $< --out $(ECO2_RESULTS_DIR)/signoff_early
+
+ci: unit cancellation-test cancellation-test-off function function-eco2 ci-flow early early-eco early-eco2
 
 clean:
 	rm -rf $(RESULTS_DIR)

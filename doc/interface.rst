@@ -250,13 +250,55 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - RO
      - 0
      - bits 15:0, records lost because the result FIFO was full
+   * - 0x0E
+     - FLOOR_1
+     - RO
+     - 0
+     - bits 15:0, noise floor F of pass 1 of the last search that ended
+       (release 1.1)
+   * - 0x0F
+     - FLOOR_2
+     - RO
+     - 0
+     - bits 15:0, noise floor F of pass 2 of the last search that ended
+       (release 1.1)
 
 Counters wrap at 65,536. The register file and the counters are cleared only by
 ``rst_n``. CHIP_COUNT and STATUS follow the ``clk`` datapath.
 
+Release 1.0 has no FLOOR_1 or FLOOR_2. In it, addresses 0x0E and 0x0F are
+unused and read 0, like every address above 0x0D.
+
 Each register is written and read whole. A write changes the register file
 at once, but a search in progress keeps its snapshot of THRESHOLD, WINDOW_LENGTH,
 CODE_NUMBER and SIGNATURE_MASK. WINDOW_OFFSET is used at each strobe.
+
+Noise floor registers
+---------------------
+
+Release 1.1 adds FLOOR_1 and FLOOR_2, so that software can follow the uplink
+interference level and set THRESHOLD from it. They hold the noise floor F of
+pass 1 and of pass 2 of one search, the last one that ended, where F is the
+value that the search compared with THRESHOLD (see the specification,
+Peak search). F fits bits 15:0 for every window length, and bits 31:16 read
+0. The specification gives F's range and what a floor sum past 27 bits does.
+
+- Each pass's F is staged inside the block when the pass's floor division
+  ends, in the first cycle of the threshold product.
+- Both registers are written from the staging at the edge at which SEARCHES
+  counts the search, so the pair always belongs to one search.
+- A search that a core reset abandons writes neither register, and the pair
+  of the last search that ended stays. The next search stages both floors
+  afresh before it ends.
+- ``rst_n`` clears both registers to 0, like the counters. A core reset
+  leaves them.
+
+Software reads SEARCHES, FLOOR_1, FLOOR_2 and SEARCHES again, and keeps the
+pair when all four frames return with hop byte 0x80 and the two counts are
+equal. Equal counts show that no search ended between the two floor reads. A
+frame that returns 0xC0 was not performed and carries the bytes that were
+sent, so its read must be repeated. Until the first search ends, both read 0
+with SEARCHES 0.
 
 Where requests meet
 -------------------
@@ -281,6 +323,20 @@ Where requests meet
    * - ring read of a counter in the cycle it counts
      - The read returns the value before or after the count. The order is
        free.
+   * - ring read of FLOOR_1 or FLOOR_2 in the cycle in which they are
+       written
+     - The read returns the value before or after the write. The order is
+       free. Reading SEARCHES before and after the pair shows which search it
+       belongs to.
+   * - core reset between the two floor stagings of a search
+     - The search is abandoned and neither register is written. A later
+       search stages both floors again before SEARCHES counts it.
+   * - core reset after SEARCHES has counted a search whose pass-2 end
+       record is still held in the result port
+     - SEARCHES, FLOOR_1 and FLOOR_2 keep that search, but the held records
+       are cleared, so software may hold floors of a search whose end record
+       it never sees. A core reset whose first cycle is the cycle in which
+       the search would be counted stops the count and both writes.
    * - strobe with all three slot records in use
      - The strobe is dropped and counted in DROPPED_STROBES.
    * - strobe in the cycle in which a search ends

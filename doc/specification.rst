@@ -205,7 +205,17 @@ Peak search
 
 Noise floor
   F = floor(S / (32 L)), where S is the sum of the stored (saturated) energies
-  E[h][s] of the pass over h < 2L and all 16 signatures. S fits 27 bits.
+  E[h][s] of the pass over h < 2L and all 16 signatures, kept in 27 bits. For
+  L up to 64 the 32 L entries sum to at most 32 L x 65,535, which fits, and F
+  is at most 65,535. For L of 65 and more a sum of 2^27 or more wraps, so S is
+  the sum modulo 2^27 and F is at most floor((2^27 - 1) / (32 x 65)) = 64,527.
+  A wrap needs a mean stored energy above 2^22 / L (32,768 at L = 128). The
+  transform bounds it lower for any input: the 16 outputs of a segment carry
+  16 times its input energy, at most 16 x 16 x 2 x 512^2 = 2^27, so the mean
+  of |X| over the signatures is at most 2,896, the magnitude at most 1.118
+  |X|, and the mean stored energy at most 8 x 1.118 x 2,896 = 25,905. S
+  therefore stays below 2^27 at every L, and the wrap cannot be reached from
+  the ports. F fits 16 bits for every window length.
 
 Threshold
   THRESHOLD is unsigned with 8 fraction bits (u8.8). An entry passes when

@@ -1,0 +1,108 @@
+include = "signoff/prach_detector_eco2.limits.toml"
+design = "eco/prach_detector_eco2.json"
+
+[files]
+synth = "build/prach_detector_eco2/1_synth.v"
+def = "build/prach_detector_eco2/6_final.def"
+gds = "build/prach_detector_eco2/6_final.gds"
+
+# FUNCTIONAL ECO
+# Release 1.1 adds FLOOR_1 and FLOOR_2 to the released ECO's database. Pins,
+# pin order, outline and the grid's layers stay, and so does the clock tree
+# but for the new gates' clock cells and the new flops. Logic is not held,
+# because the change adds registers and new cones, and the equivalence with
+# the patched netlist stands in for it. Placement is not held either, since
+# the sweep removes the read multiplexer's old cells. The change check of
+# make eco2-changes and the macro comparison of make eco2-floorplan hold it.
+[frozen]
+start = "build/prach_detector_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["*floor*", "clkbuf_eco2_*", "clknet_clkbuf_eco2_*"]
+reason = "release 1.1 adds the noise floor registers by functional ECO on the released ECO"
+
+# ECO TARGET
+# The change's own cells (the new registers, gates, clock leaves and cones)
+# and the old cones that it leaves dead, with the repairs around them.
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1500
+
+# UPDATED KIT
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the new flops join the chains in the ECO"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the pin reset asserts asynchronously and is released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_shifter.request_toggle", "u_ring.u_registers.request_seen_q"]
+reason = "ring request and acknowledge toggles, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_shifter.request_address", "u_ring.u_shifter.request_data", "u_ring.u_shifter.request_write"]
+reason = "held stable from the request toggle until its acknowledge returns, and read on clk only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.read_data"]
+to = ["u_ring.u_shifter.ring_out"]
+reason = "held stable from the acknowledge toggle, and inserted on ring_clk only after the synchronized acknowledge"
+
+# PORTS
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# DECKS
+[decks]
+extra_rules = false
