@@ -54,7 +54,12 @@ eco2-synth: $(ECO2_RESULTS_DIR)/1_synth.v
 # out for the ECO.
 ECO2_CONES := $(ECO2_RESULTS_DIR)/eco2_cones.tcl
 
-$(ECO2_CONES): scripts/eco_cones.py $(RESULTS_DIR)/1_synth.v $(ECO2_RESULTS_DIR)/1_synth.v
+$(ECO2_RESULTS_DIR)/eco2_cones.inputs: $(ECO2_RESULTS_DIR)/1_synth.v FORCE
+	@mkdir -p $(@D)
+	@scripts/stage_inputs.sh $@ scripts/eco_cones.py $(RESULTS_DIR)/1_synth.v $(ECO2_RESULTS_DIR)/1_synth.v \
+	  $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
+
+$(ECO2_CONES): $(ECO2_RESULTS_DIR)/eco2_cones.inputs
 	@mkdir -p $(ECO2_RESULTS_DIR)/reports
 	python3 scripts/eco_cones.py --start $(RESULTS_DIR)/1_synth.v --patched $(ECO2_RESULTS_DIR)/1_synth.v \
 	  --lef $(SC_LEF) $(addprefix --lef ,$(ADDITIONAL_LEFS)) $(addprefix --lib ,$(SLOW_LIB_FILES)) --out $@ --report $(ECO2_RESULTS_DIR)/reports/eco2_cones.txt
