@@ -233,3 +233,140 @@ A review of the signed-off first close and the ECO raised the cases below.
        search of both passes.
      - ``make four-state-reset``, which fails on three bad netlists in
        ``tests/cases/`` (one of them passed the idle run)
+
+Release 1.1 review
+------------------
+
+The plan for FLOOR_1 and FLOOR_2 was reviewed before the patch was written.
+N1 to N8 are the plan's own findings. N9 to N14 came from a reviewer who got
+only the requirements and the change's specification and worked cases
+through the release 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - N1
+     - FLOOR_2 has no source when SEARCHES counts. The quotient holds F for
+       one cycle and then shifts out THRESHOLD x F, so at L = 128, THRESHOLD
+       0x0200 and F2 = 100, FLOOR_2 read 4,101 cycles later would show 0xC800.
+     - high
+     - Both floors are staged when their division ends and published
+       together, 64 flops in all.
+     - run ``test=floors`` and the floor reads after every search of the
+       other runs, against the model, at L = 1, 16, 64, 65 and 128 and
+       THRESHOLD 0x0100, 0x0200 and 0xFFFF
+   * - N2
+     - The new flops cannot hang on existing clock leaves. The count's gate
+       already clocks 16 flops on four leaves, and the staging registers have
+       no gate with their enable.
+     - high
+     - Four new gates, each with a drive-8 buffer and four drive-2 leaves,
+       placed by the ECO script and tapped where the register file's gates
+       arrive.
+     - sign-off ``clocks`` and ``electrical`` on ``prach_detector_eco2``,
+       ``make eco2-register-skew``
+   * - N3
+     - ``[frozen]`` placement fails with only added cells under ``except``,
+       because the sweep removes the old read multiplexer and the repair
+       resizes cells.
+     - high
+     - Placement is left out, as in the first ECO. The change list, its own
+       check and the macro comparison hold it.
+     - ``frozen`` on ``prach_detector_eco2``, ``make eco2-changes``,
+       ``make eco2-floorplan``
+   * - N4
+     - One chain growing by 48 flops breaks the balance rule: 1,474 + 48 =
+       1,522 against 1.02 x 1,474 = 1,503.
+     - high
+     - Each 16-flop gate group goes whole to one of the shortest ``clk``
+       chains, so four chains hold 1,490 flops and the longest is 1.09% over
+       the shortest.
+     - ``make eco2-floorplan`` (chain check) and ``make scan-flush`` on the
+       ECO's netlist
+   * - N5
+     - A clamp of F at 0xFFFF can never fire, since the floor sum is 27
+       bits, and at L of 65 and more a sum past 27 bits would wrap.
+     - low
+     - The specification states F's range and the wrap, and that no input
+       reaches it (N12).
+     - the specification, and run ``test=floors`` at the largest floor the
+       bench drives (23,114 at L = 1)
+   * - N6
+     - Synthesis of the patched copy can bring delay gates and drive-16
+       cells back into the ECO.
+     - medium
+     - The patched copy is synthesized with the five dropped cells barred.
+     - ``make eco2-count_banned``, limits 0 and 0
+   * - N7
+     - The first ECO's change check rejects every removed cell and every
+       added cell that is not a buffer, inverter or diode.
+     - low
+     - ``scripts/check_eco2_changes.py`` holds the ECO to the cells of the
+       change, repair cells, the new clock leaves and the dead cones.
+     - ``make eco2-changes``, which fails on the list edited by
+       ``tests/cases/eco2_changes_bad.sed``
+   * - N8
+     - Chain lengths change with the ECO, so the chip's test views change as
+       well as netlist, GDS and timing.
+     - low
+     - The integration notes give the new lengths and the views to swap.
+     - ``doc/integration.rst``
+   * - N9
+     - The plan spread the 64 flops over the seven chains, nine or ten each,
+       which splits every gate group across chains, while the floorplan
+       check keeps each group in one run.
+     - medium
+     - As N4, whole groups of 16 on the shortest chains, each at a link that
+       joins two runs of other gates.
+     - ``make eco2-floorplan``, which failed on the first ECO2 run where a
+       group split a run of another gate
+   * - N10
+     - The 2% balance rule cannot hold across all eight chains, because the
+       ``ring_clk`` chain holds 73 flops.
+     - low
+     - The rule applies to the seven ``clk`` chains.
+     - ``flow/eco2.tcl`` (stops over 2%) and ``make eco2-floorplan``
+   * - N11
+     - A read frame that arrives before the copy's previous access is
+       complete (13 ``ring_clk`` cycles after a write, say) is not performed
+       and returns what was sent, so the read procedure can keep a FLOOR_2 of
+       0 with equal counts. A read that follows a read by 13 cycles is
+       performed, since a read's access ends 5 cycles after its byte 1.
+     - low
+     - The procedure keeps the pair only when all four frames return hop
+       byte 0x80.
+     - ``doc/interface.rst``, run ``test=floors`` (the procedure rejects a
+       0xC0 frame after a write and retries, and rejects a pair whose counts
+       differ)
+   * - N12
+     - The floor-sum wrap cannot be reached. The transform bounds the mean
+       stored energy to 25,905 for any input, so S stays below 2^27 at L =
+       128.
+     - low
+     - The specification gives the bound. The model keeps S modulo 2^27.
+     - the specification, run ``test=floors`` (largest floor 23,114)
+   * - N13
+     - Release 1.1 changes logic, clock tree and scan chains, so a hand-off
+       that says nothing else changes misleads the chip's test team, and the
+       level needs a sign-off configuration of its own.
+     - low
+     - ``signoff/prach_detector_eco2.toml`` holds ports, pins, outline, grid
+       layers and the clock tree but the new cells. The integration notes give
+       10,457 flops and 1,490-cycle loads.
+     - whole sign-off of ``prach_detector_eco2``, ``doc/integration.rst``
+   * - N14
+     - A core reset one cycle after the count leaves FLOOR_1, FLOOR_2 and
+       SEARCHES on a search whose held end record is then cleared.
+     - low
+     - A row of the interface note's table gives both outcomes.
+     - run ``test=floors``: a core reset swept cycle by cycle across the
+       count with the end record held, checking that SEARCHES and both floors
+       change together or not at all and the held records are cleared. The
+       count's cycle is not seen at the pins, so a count that a core reset
+       in that cycle fails to stop would pass as one a cycle earlier.

@@ -129,3 +129,106 @@ The worst added driver of R13, ``max_cap15424/X`` at 97% of its
 capacitance limit, was a buffer that the repair before routing sized
 against an estimate of half its routed load. The late repair on the
 extracted wires now resizes it, and no driver is above 90% of its limits.
+
+Release 1.1 functional ECO
+==========================
+
+Release 1.1 adds the noise floor registers FLOOR_1 and FLOOR_2 (see the
+interface note, Noise floor registers) by a functional ECO on the released
+ECO's database, on the updated kit. Outline, pins, macros and grid stay, and
+the chip swaps only the block's views.
+
+Patched sources
+---------------
+
+The frozen RTL, model and bench stay as they are. ``eco/rtl.patch`` and
+``eco/bench.patch`` hold the change, and ``make eco2-source`` applies them to a
+copy in ``build/prach_detector_eco2/source``, which
+``eco/prach_detector_eco2.json`` names for the simulator and for sign-off.
+The RTL patch gives peak search a floor strobe in the first cycle of the
+threshold product, when the quotient holds F, and adds to the register file
+two 16-bit staging registers (one for each pass), the two published
+registers loaded by the pulse that counts SEARCHES, each behind its own
+``clock_gate``, and the two read entries. That is 64 flops and four gates.
+
+``make eco2-synth`` synthesizes the copy as the first close was synthesized,
+with the five dropped cells barred. Synthesis optimizes across the whole
+block, so the small change moves cells in every unit (42,726 cells against
+43,795), and the ECO cannot take the new netlist's cells as they stand.
+
+ECO steps
+---------
+
+``scripts/eco_cones.py`` reads the released first close's netlist, from which
+the layout was built, and the patched netlist. It gives every register,
+port, macro and gate output the same random value over 8,192 patterns in
+both, evaluates the logic of each netlist from the cells' Liberty
+functions, and compares every register, gate and macro input. A pin whose
+values differ, or which is new, is a changed endpoint. For release 1.1 these
+are the 192 pins of the 64 new flops, the 12 of the four new gates, and the
+data inputs of the 16 ``read_data`` registers, and no other. Sign-off's
+equivalence check then proves the result against the patched netlist, so a
+match by chance cannot pass unseen.
+
+For each changed endpoint the script writes its fan-in cone back to
+registers, ports and macros, 234 cells. A net in the cone whose value equals
+an existing register's output is read at that register, and one equal to the
+value at an unchanged register or gate pin is read from that pin's net in the
+layout, where reset, scan enable and the tree's buffers already serve it.
+
+``make eco2`` then runs ``flow/eco2.tcl`` on
+``build/prach_detector_eco/6_final.odb``:
+
+1. The released layout is extracted with the updated rules and the fill is
+   removed.
+2. The new cells and nets are made, the registers as scan flops. The 16
+   ``read_data`` registers move to their new cones, and every cell that only
+   the old cones read is removed, back to the first net with other readers
+   (173 cells of the old read multiplexer).
+3. New registers and gates start beside their loads and cone cells at the
+   mean of their neighbours, over 20 rounds, and are legalized with every
+   other cell locked. The 64 flops settle in and just south of the register
+   file, from 1,824 to 1,996 um in x and 1,228 to 1,418 um in y.
+4. Each new gate drives a drive-8 buffer and four drive-2 leaves of four
+   flops each, as the tree builder built under the register file's own
+   gates, since the kit's fanout limit of 8 binds clock nets too. The gate
+   taps a leaf net of the tree that clocks another gate of the register file
+   and has room. The tap is chosen by its arrival nearest the mean arrival of
+   those gates, with 0.5 ps counted for each micron of the way, and no two
+   new gates share one.
+5. Each 16-flop gate group goes whole to the shortest ``clk`` chain at the
+   time, at the link nearest to it that joins the runs of two other gates, so
+   that each gate's flops stay in one run. The four groups go to four of the
+   five chains of 1,474 flops, and the chains end at 1,474 to 1,490 flops,
+   1.09% apart. The script stops if the spread passes 2%.
+6. Every net whose pins changed loses its wires. Repair, legalizing,
+   incremental routing, the late repair on extracted wires, fill and the list
+   of changed instances follow as in the first ECO.
+
+``signoff/prach_detector_eco2.toml`` signs the level off with the limits of
+the other two levels, the updated kit, ``files.synth`` set to the patched
+netlist, and a ``[frozen]`` table started from the released ECO's DEF. It
+holds ports, pins, pin order, outline, TopMetal1 and TopVia1, and the clock
+tree with the new gates, their buffers and the new flops under ``except``.
+Logic is not held, since the change adds registers, and the equivalence
+with the patched netlist stands in. Placement is left out, as in the first
+ECO, because the sweep removes cells. The list of changed instances, held by
+its own check, and the macro comparison hold it.
+
+The project's checks on the level (``make eco2-checks``):
+
+- the layout checks of the first close with the kit-update cell count at
+  limits of 0 and 0, on the ECO's layout and the updated kit,
+- ``make eco2-changes`` (``scripts/check_eco2_changes.py``): every cell of
+  the change added with its cell, and nothing else added, removed or moved
+  but repair buffers, inverters and diodes, the new clock leaves and dead
+  combinational cells, all under 10% of the start. It fails on the list
+  edited by ``tests/cases/eco2_changes_bad.sed``,
+- ``make eco2-floorplan``: the floorplan and scan check, with every macro
+  compared with the released ECO,
+- ``make eco2-register-skew`` (``scripts/register_skew.tcl``): the new flops'
+  mean clock arrival within 0.10 ns of the register file's at slow and fast,
+  and no negative slack into or out of them,
+- the scan flush through all eight chains and the four-state reset run
+  through a whole search, which ends by reading FLOOR_1 and FLOOR_2, on the
+  ECO's netlist with the patched benches.

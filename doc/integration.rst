@@ -446,6 +446,57 @@ block's constraints hold it false. The Liberty views cannot hold an exception,
 so they give ``scan_out`` arcs from its clock, and the chip must hold those
 paths false in its functional mode.
 
+Release 1.1
+-----------
+
+Release 1.1 adds FLOOR_1 (0x0E) and FLOOR_2 (0x0F), read-only, reset to 0 by
+``rst_n`` (see the interface note, Noise floor registers). It is a functional
+ECO on the ECO of the late kit update, on the updated kit
+(``prach_detector_eco2``, see the ECO note). For the chip it changes:
+
+- the views, which come from ``build/prach_detector_eco2/views/`` and replace
+  the ECO's set whole,
+- the register map, with the two registers and the read procedure of the
+  interface note,
+- scan: the chains hold 10,457 flops, and chains 0, 1, 4 and 5 grow by 16
+  flops each,
+- nothing at the pins: outline, pin shapes and order, macros, TopMetal1
+  straps and modes stay, and the port budgets are met as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, release 1.0
+     - flops, release 1.1
+   * - 0, 1, 4, 5
+     - ``clk``
+     - 1,474
+     - 1,490
+   * - 2
+     - ``clk``
+     - 1,474
+     - 1,474
+   * - 3, 6
+     - ``clk``
+     - 1,475
+     - 1,475
+   * - 7
+     - ``ring_clk``
+     - 73
+     - 73
+
+One load of a copy now takes 1,490 shift cycles (59.6 us at 25 MHz), and
+4,470 cycles where the chip joins the same chain of its three copies. The
+chip's test views (chain lengths and the pattern files made from the
+netlist) must be made again from the release 1.1 netlist.
+
+The mean clock arrival at the registers, which the port budgets count from,
+moved from 2.765 to 2.770 ns at slow and from 1.189 to 1.191 ns at fast.
+The new flops arrive 0.075 ns (slow) and 0.026 ns (fast) after the register
+file's mean (``make eco2-register-skew``).
+
 Closes and views
 ----------------
 

@@ -53,7 +53,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 38,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=ready",

@@ -18,7 +18,7 @@ gds = "build/prach_detector_eco2/6_final.gds"
 start = "build/prach_detector_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["*floor*", "clkbuf_eco2_*", "clknet_clkbuf_eco2_*"]
+except = ["u_ring.u_registers.*floor*", "clkbuf_eco2_*"]
 reason = "release 1.1 adds the noise floor registers by functional ECO on the released ECO"
 
 # ECO TARGET
