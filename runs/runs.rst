@@ -167,3 +167,33 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.089
      - ``r15_release.rst``
+   * - R17
+     - 4a594f2
+     - release 1.1: functional ECO runs 1 to 6 on the released ECO (``make eco2``), project checks
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 1.095
+     - ``r17_floor_eco.rst``
+   * - R18
+     - 46f8d0d
+     - release 1.1: first whole sign-off of ``prach_detector_eco2`` (FAIL: ``frozen``, ``record``)
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.095
+     - ``r17_floor_eco.rst``
+   * - R19
+     - 41d5303
+     - release 1.1: whole sign-off of ``prach_detector_eco2`` with ``--record`` (PASS)
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.095
+     - ``r17_floor_eco.rst``

@@ -28,3 +28,18 @@ prach_detector_eco,setup_slack_ns,0.431025
 prach_detector_eco,synth_cells,43795
 prach_detector_eco,timed_endpoints,45166
 prach_detector_eco,wire_length_um,5.0507e+06
+prach_detector_eco2,bench_latency_cycles,79836
+prach_detector_eco2,cell_area_um2,1.09483e+06
+prach_detector_eco2,core_area_um2,4.39975e+06
+prach_detector_eco2,die_area_um2,4.49301e+06
+prach_detector_eco2,eco_changed_cells,592
+prach_detector_eco2,excepted_endpoints,3066
+prach_detector_eco2,exceptions,12
+prach_detector_eco2,hold_slack_ns,0.098998
+prach_detector_eco2,max_delays_ns,48.51
+prach_detector_eco2,period_ns,8.51
+prach_detector_eco2,power_mw,45.8965
+prach_detector_eco2,setup_slack_ns,0.434509
+prach_detector_eco2,synth_cells,42716
+prach_detector_eco2,timed_endpoints,45558
+prach_detector_eco2,wire_length_um,5.08388e+06
