@@ -100,7 +100,7 @@ function:
 # constraints of both ECO levels are held to their limits on the netlists
 # that they start from.
 .PHONY: function-eco2 early-eco early-eco2
-function-eco2: eco2-source
+function-eco2: eco2-source $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only $(FUNCTION_CHECKS) --out $(ECO2_RESULTS_DIR)/signoff_function
 
 early-eco: $(RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)

@@ -233,6 +233,24 @@ A review of the signed-off first close and the ECO raised the cases below.
        search of both passes.
      - ``make four-state-reset``, which fails on three bad netlists in
        ``tests/cases/`` (one of them passed the idle run)
+   * - F8
+     - The cancellation study was a sweep table in ``doc/``, which nothing
+       checked, and a regression in the model would have changed its figures
+       without failing anything.
+     - medium
+     - ``tests/model/cancellation_study.sv`` asserts the two results at each
+       Ec/N0 point and prints the figures. The table is gone.
+     - ``make cancellation-test`` in CI, and ``make cancellation-test-off``,
+       which must fail with cancellation off (16 failed checks)
+   * - F9
+     - The README gave 43,805 cells at synthesis, while sign-off's
+       ``synth_cells`` on the release read 43,795.
+     - low
+     - Each count now names its counting: 43,805 instances in the
+       synthesized netlist with the ten SRAMs, 43,795 standard cells
+       (``synth_cells``) and 41,227 without buffers and ties
+       (``logic_cells``).
+     - README, targets table
 
 Release 1.1 review
 ------------------

@@ -514,7 +514,8 @@ clock tree and grid layers held to the first close by the sign-off's
 ``[frozen]`` table.
 
 The chip takes the first close's views with the installed kit, and the ECO's
-views once it moves to the updated kit. The two sets must not be mixed.
+views once it moves to the updated kit. Release 1.1 replaces the ECO's set
+with its own, on the updated kit. The sets must not be mixed.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +533,10 @@ views once it moves to the updated kit. The two sets must not be mixed.
        capacitance on Metal1 to Metal5
      - ``make eco-views``
      - ``build/prach_detector_eco/views/``
+   * - release 1.1 (R20)
+     - updated
+     - ``make eco2-views``
+     - ``build/prach_detector_eco2/views/``
 
 Each folder holds the same set of files.
 
@@ -574,9 +579,9 @@ Each folder holds the same set of files.
   20 fF loads, which the chip replaces with its own.
 - The make fails if the abstract holds any TopMetal2 shape.
 
-``make views-check`` and ``make eco-views-check`` (``scripts/check_views.tcl``)
-read each set of views back as the chip reads it, and fail where a view is
-missing, cannot be read or disagrees:
+``make views-check``, ``make eco-views-check`` and ``make eco2-views-check``
+(``scripts/check_views.tcl``) read each set of views back as the chip reads
+it, and fail where a view is missing, cannot be read or disagrees:
 
 - The netlist is linked with the kit's cells and the SRAM, and its ports are
   the abstract's pins and the Liberty model's pins.
