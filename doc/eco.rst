@@ -232,3 +232,52 @@ The project's checks on the level (``make eco2-checks``):
 - the scan flush through all eight chains and the four-state reset run
   through a whole search, which ends by reading FLOOR_1 and FLOOR_2, on the
   ECO's netlist with the patched benches.
+
+Results of release 1.1
+----------------------
+
+The release run R20 (``runs/r20_release.rst``) rebuilt all three levels from
+a clean checkout and gave SIGNOFF PASS on each, with the project's checks
+passing. The development runs and the first sign-offs are in
+``runs/r17_floor_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO (R20)
+     - release 1.1 (R20)
+   * - setup slack at slow
+     - +0.431 ns
+     - +0.435 ns
+   * - hold slack at fast
+     - +0.099 ns
+     - +0.099 ns
+   * - registers
+     - 10,393
+     - 10,457
+   * - instances changed, fill aside
+     - 369 of 56,452 (0.65%)
+     - 588 of 56,655 (1.04%)
+   * - changed cells by sign-off's count
+     - 386 (target at most 5,645)
+     - 592 (target at most 1,500)
+   * - new flops' mean clock arrival against the register file
+     -
+     - +0.075 ns at slow, +0.026 ns at fast
+   * - ``clk`` chains
+     - 1,474 to 1,475 flops
+     - 1,474 to 1,490 flops (1.09%)
+   * - static drop on VDD
+     - 0.058%
+     - 0.057%
+   * - power on the workload, typical
+     - 45.88 mW
+     - 45.90 mW
+
+Of the 588 changes, 302 are the cells of the change (64 flops, 4 gates and
+234 cone cells), 20 are the new clock buffers, 173 are the cells of the old
+read multiplexer that the change left dead, and the rest are repair cells
+(85 added buffers and diodes, 7 resized cells and one moved buffer).
+Sign-off counts 592, since it counts as moved the cells whose origin moved
+with a resize. ``eco/changed_instances_eco2.txt`` lists every change.

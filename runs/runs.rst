@@ -197,3 +197,23 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.095
      - ``r17_floor_eco.rst``
+   * - R20
+     - 6efcbb4
+     - release 1.1: ``make signoff`` from a clean clone, three levels (PASS, PASS, PASS), then ``make handoff``
+     - +0.722 / +0.431 / +0.435
+     - 0
+     - +0.095 / +0.099 / +0.099
+     - none
+     - 0
+     - 1.095
+     - ``r20_release.rst``
+   * - R21
+     - 6efcbb4
+     - release 1.1: ``signoff run --release`` on ``prach_detector_eco2``
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.095
+     - ``r20_release.rst``
