@@ -29,8 +29,8 @@ for byte to release 1.0's, and so was the functional ECO's to R17's.
      - 10 min
    * - ``signoff run --release`` on ``prach_detector_eco2``
      - R21
-     - RESULT_RELEASE
-     - TIME_RELEASE
+     - SIGNOFF PASS, 31 passed, nothing open
+     - 23 min
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
 ``6efcbb4`` in 23 minutes, run at low priority beside the release run's
@@ -95,3 +95,14 @@ macros (fill included). Its abstract has the release 1.0 outline
 on Metal4), and its Liberty models differ from flat timing by at most 6.7,
 5.8 and 5.3 ps at slow, typical and fast (24 arcs a corner, tolerance
 20 ps). The first close's and the ECO's views gave release 1.0's figures.
+
+Release bars
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_detector_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+R21 gave R20's figures. No ``[[fault]]`` is listed, so ``faults`` had nothing
+to judge. Release 1.0's two levels keep their own release run R16, since
+their layouts did not change.
