@@ -20,6 +20,8 @@ export PRE_ROUTE_TCL := tools/hooks/route.tcl
 export PRE_CLOSE_TCL := tools/hooks/close.tcl
 export PRE_FINISH_TCL := tools/hooks/finish.tcl
 export PRE_ECO2_TCL := tools/eco2/hook.tcl
+export PRE_SPARES_TCL := tools/spares/hook.tcl
+export PRE_SPARES_FINAL_TCL := tools/spares/final.tcl
 
 # SYNTHESIS
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(CONSTRAINT_FILES) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -181,7 +183,7 @@ scan-flush: $(SCAN_NETLIST)
 	  > $(NETLIST_CHECK_DIR)/scan/stdcell_models.v
 	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(NETLIST_CHECK_DIR)/scan/stdcell_models.v \
 	  $(NETLIST_TEST_DIR)/scan/scan_flops.v $< $(NETLIST_TEST_DIR)/scan/scan_flush_tb.sv --top scan_flush_tb --threads 4 --build-threads 4 --seed 1 \
-	  +flops=$$(grep -cE '^ *sg13g2_(s?df|dl[hl])' $<) > $(NETLIST_CHECK_DIR)/logs/scan_flush.log 2>&1 \
+	  +flops=$$(grep -E '^ *sg13g2_(s?df|dl[hl])' $< | grep -cv '^ *[a-z0-9_]* spare_') > $(NETLIST_CHECK_DIR)/logs/scan_flush.log 2>&1 \
 	  && grep -qx "SCAN PASS" $(NETLIST_CHECK_DIR)/logs/scan_flush.log || { grep "^chain\|SCAN" $(NETLIST_CHECK_DIR)/logs/scan_flush.log; exit 1; }
 	@grep "^chain\|SCAN" $(NETLIST_CHECK_DIR)/logs/scan_flush.log
 
