@@ -192,7 +192,11 @@ scan-flush: $(SCAN_NETLIST)
 # length, and fails where a control output is unknown after it. Our scan flop
 # models add a clock-to-output delay to the kit's tables, so the kit's model
 # file is filtered of them. The clock gate keeps the kit's model, because a
-# delay there would move the gated clocks against the others.
+# delay there would move the gated clocks against the others. The reference
+# model beside the tests folder is compiled in, so that a bench can take the
+# values that it expects from the model at run time.
+NETLIST_MODEL ?= $(NETLIST_TEST_DIR)/../model/prach_model.sv
+
 .PHONY: four-state-reset
 four-state-reset: $(NETLIST_CHECK_DIR)/6_final.v
 	@mkdir -p $(NETLIST_CHECK_DIR)/reset $(NETLIST_CHECK_DIR)/logs
@@ -201,7 +205,7 @@ four-state-reset: $(NETLIST_CHECK_DIR)/6_final.v
 	awk '/^module sg13g2_sdfrbpq_[12] /{skip=1} skip&&/^endmodule/{skip=0; next} !skip' $(SCAN_CELL_MODELS) \
 	  > $(NETLIST_CHECK_DIR)/reset/stdcell_models.v
 	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(NETLIST_CHECK_DIR)/reset/stdcell_models.v \
-	  $(NETLIST_TEST_DIR)/reset/reset_flops.v $< $(NETLIST_TEST_DIR)/reset/four_state_reset_tb.sv --top four_state_reset_tb --threads 4 --build-threads 4 \
+	  $(NETLIST_TEST_DIR)/reset/reset_flops.v $< $(NETLIST_MODEL) $(NETLIST_TEST_DIR)/reset/four_state_reset_tb.sv --top four_state_reset_tb --threads 4 --build-threads 4 \
 	  > $(NETLIST_CHECK_DIR)/logs/four_state_reset.log 2>&1 \
 	  && grep -qx "RESET PASS" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log || { grep "^RESET\|rror" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log; exit 1; }
-	@grep "^checked\|^RESET" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log
+	@grep "^model floors\|^checked\|^RESET" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log
