@@ -1,0 +1,2 @@
+/max_capacitance *:/d
+/max_transition *:/d
