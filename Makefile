@@ -51,6 +51,7 @@ include flow/back.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/spares.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v
@@ -61,12 +62,12 @@ early: $(RESULTS_DIR)/3_place.def
 
 ci-flow: $(RESULTS_DIR)/3_place.def
 
-# The first close, the ECO on the late kit update and the functional ECO of
-# release 1.1 are signed off one after the other, each followed by the
-# project's own checks.
-.PHONY: signoff-first signoff-eco signoff-eco2
+# The first close, the ECO on the late kit update, the functional ECO of
+# release 1.1 and the spare cells of release 1.2 are signed off one after the
+# other, each followed by the project's own checks.
+.PHONY: signoff-first signoff-eco signoff-eco2 signoff-spares
 signoff:
-	$(MAKE) -k signoff-first signoff-eco signoff-eco2
+	$(MAKE) -k signoff-first signoff-eco signoff-eco2 signoff-spares
 
 signoff-first: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
@@ -80,12 +81,17 @@ signoff-eco2: $(ECO2_RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml
 	$(MAKE) -k eco2-checks
 
+signoff-spares: $(SPARES_RESULTS_DIR)/6_final.gds eco2-source
+	signoff run signoff/$(DESIGN_NAME)_spares.toml
+	$(MAKE) -k spares-checks
+
 # HAND-OFF
-# The views of all three levels, each read back as the chip reads it, and
-# the ECOs' lists of changed instances.
+# The views of all four levels, each read back as the chip reads it, the
+# ECOs' lists of changed instances, and the spares' inventory and hookup
+# list.
 .PHONY: handoff
-handoff: views eco-views eco-list eco2-views eco2-list
-	$(MAKE) -k views-check eco-views-check eco2-views-check
+handoff: views eco-views eco-list eco2-views eco2-list spares-views spares-list
+	$(MAKE) -k views-check eco-views-check eco2-views-check spares-views-check spares-clock
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the RTL and its testbench, the flow runs through
@@ -99,7 +105,7 @@ function:
 # Release 1.1's bench gates every landing too, on the patched copy, and the
 # constraints of both ECO levels are held to their limits on the netlists
 # that they start from.
-.PHONY: function-eco2 early-eco early-eco2
+.PHONY: function-eco2 early-eco early-eco2 early-spares
 function-eco2: eco2-source $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only $(FUNCTION_CHECKS) --out $(ECO2_RESULTS_DIR)/signoff_function
 
@@ -109,7 +115,10 @@ early-eco: $(RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)
 early-eco2: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --early $< --out $(ECO2_RESULTS_DIR)/signoff_early
 
-ci: unit cancellation-test cancellation-test-off function function-eco2 ci-flow early early-eco early-eco2
+early-spares: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
+	signoff run signoff/$(DESIGN_NAME)_spares.toml --early $< --out $(SPARES_RESULTS_DIR)/signoff_early
+
+ci: unit cancellation-test cancellation-test-off function function-eco2 ci-flow early early-eco early-eco2 early-spares
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -510,10 +510,15 @@ proc find_port {name} {
 
 set problems {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $plain_masters} {
     lappend problems "[plain_name $inst] is no scan flop"
+  } elseif {$master in $scan_masters && [string match spare_* [plain_name $inst]]} {
+    # Spare flops keep their scan pins on ties and stay off the chains. A
+    # spare on a chain shows as one flop too many below.
+    incr spare_flops
   } elseif {$master in $scan_masters} {
     incr scan_flops
     lassign [source_of [$inst findITerm SCE]] enable
@@ -587,6 +592,9 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
 }
 if {$on_chains != $scan_flops} {
   lappend problems "$on_chains of $scan_flops scan flops are on the chains"
+}
+if {$spare_flops > 0} {
+  puts "Spare flops off the chains: $spare_flops"
 }
 set core_lengths [lrange $lengths 0 6]
 if {[llength $core_lengths] == 7 && [tcl::mathfunc::max {*}$core_lengths] > 1.02 * [tcl::mathfunc::min {*}$core_lengths]} {

@@ -1,0 +1,105 @@
+include = "signoff/prach_detector_spares.limits.toml"
+design = "eco/prach_detector_eco2.json"
+
+[files]
+synth = "build/prach_detector_eco2/1_synth.v"
+def = "build/prach_detector_spares/6_final.def"
+gds = "build/prach_detector_spares/6_final.gds"
+
+# SPARE CELLS
+# Release 1.2 places spare clusters and a spare register bank into release
+# 1.1's final layout. Every cell of release 1.1 keeps its master and place,
+# and its logic stays. The spares and their ties are new, and the fill cells
+# give way where they go and are placed again.
+[frozen]
+start = "build/prach_detector_eco2/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["spare_*"]
+reason = "release 1.2 adds tied spare cells, their ties and the bank's clock cells (spare_*) by placement ECO on release 1.1; fill gives way to them"
+
+# ECO TARGET
+# 83 clusters of 24 cells (18 spares, 5 ties low and 1 tie high) and the bank
+# of 122 cells, and nothing else.
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 2200
+
+# UPDATED KIT
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_update/IHP_rcx_patterns.rules"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the new flops join the chains in the ECO"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the pin reset asserts asynchronously and is released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_shifter.request_toggle", "u_ring.u_registers.request_seen_q"]
+reason = "ring request and acknowledge toggles, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_shifter.request_address", "u_ring.u_shifter.request_data", "u_ring.u_shifter.request_write"]
+reason = "held stable from the request toggle until its acknowledge returns, and read on clk only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.read_data"]
+to = ["u_ring.u_shifter.ring_out"]
+reason = "held stable from the acknowledge toggle, and inserted on ring_clk only after the synchronized acknowledge"
+
+# PORTS
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# DECKS
+[decks]
+extra_rules = false

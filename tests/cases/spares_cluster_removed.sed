@@ -1,0 +1,3 @@
+/^COMPONENTS /,/^END COMPONENTS$/{
+/^ *- spare_c24_[A-Za-z0-9_]* /d
+}
