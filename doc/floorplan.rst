@@ -490,6 +490,146 @@ a buffer tree of its own (fanout 8 at most).
 The chains hold all 10,393 flops. Where a band ends beside a macro, a link can
 run over 1 mm (1,726 um at most in R09), and repair buffers it.
 
+Spare cells
+-----------
+
+Release 1.2 puts spare cells into the base layers, so that a later change of
+function can be made in the metal layers alone. They are added by a placement
+ECO on release 1.1's final database as the level ``prach_detector_spares``
+(``flow/spares.tcl``). Every cell of release 1.1 keeps its master and place,
+and only fill gives way.
+
+Clusters
+~~~~~~~~
+
+A cluster holds 18 spares, tied as below, for glue logic anywhere on the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - for
+   * - 2 ``sg13g2_sdfrbpq_1``
+     - a status bit or a saturating count, as the design's own scan flop
+   * - 1 ``sg13g2_slgcp_1``
+     - a gated clock for a new register, as the design's ``clock_gate``
+   * - 2 ``nand2_1``, 2 ``nor2_1``, 1 ``a21oi_1``, 1 ``o21ai_1``
+     - enables, a wrap turned into a saturation, a read-mux entry
+   * - 4 ``inv_1``
+     - an enable's polarity, or a reset value of 1 (one inverter on each side
+       of a flop that resets to 0)
+   * - 1 ``mux2_1``, 1 ``xor2_1``
+     - a read-mux entry, a parity or a changed compare
+   * - 1 ``buf_4``
+     - a long wire rebuffered
+   * - 2 ``sg13g2_antennanp``
+     - a rerouted input that breaks the antenna rule, since a metal-only
+       change cannot add a diode
+   * - 1 ``sg13g2_tiehi``
+     - a constant 1, with its output left free
+
+The 39 spare inputs of a cluster are tied low through five ``sg13g2_tielo``
+cells of the cluster, eight inputs a tie at most, because the kit's fanout
+limit binds tie nets too. CLK and RESET_B are tied low as well, so each spare
+flop holds 0, none shows X in a four-state run, and none loads the clock
+tree. Outputs are left unconnected. A cluster is 24 cells and about 87 um of
+row.
+
+Spare register bank
+~~~~~~~~~~~~~~~~~~~
+
+Two spare flops a cluster cannot build a register: a change the size of
+release 1.1 would take flops from 16 clusters, and one drive-1 gate would feed
+them across 1 mm2. One bank of 32 ``sg13g2_sdfrbpq_1`` therefore sits beside
+the register file, in two groups of 16. Each group is wired as release 1.1's
+new registers are: an ``slgcp_1`` drives a ``buf_8``, which drives four
+``buf_2`` leaves of four flops each. The gates' CLK, GATE and SCE and the
+flops' D, SCD, SCE and RESET_B are tied low. 16 ``mux2_1``, 8 ``a21oi_1`` and
+8 ``o21ai_1`` beside them serve the read multiplexer and the load logic, and
+29 ties hold the bank's 230 inputs. The bank's target is the nearest place
+with room to the register file's centroid, 115 um south of it.
+
+Covering
+~~~~~~~~
+
+Every placed logic cell must have a whole cluster within 250 um (Manhattan
+distance, cell to cluster centre). A square grid of pitch *p* leaves no point
+further than *p* from a grid point, since the centre of a square is *p*/2 +
+*p*/2 away, so a pitch of 200 um leaves 50 um for a target that must move
+into free rows and for the spread of a cluster once legalized. The rows
+outside macros and halos hold about 2.7 mm2, which at 200 um gives about 68
+clusters. The plan's rule of one square grid fails in the register channels
+between facing macros: a read register halfway along the west channel is
+about 390 um from the nearest grid point outside the channel.
+
+``scripts/spare_cover.py`` reads release 1.1's DEF and places targets over
+the real free area:
+
+- a target at the middle of each channel between facing macros, found from
+  the macro placements (four channels; the 9.9 um gap between
+  ``u_buffer.sram[0]`` and ``[1]`` holds no rows),
+- a grid of 13 by 9 points at 197.6 by 190.3 um over the core. A point in
+  free rows moves to the nearest place with room for a cluster and one more
+  flop within 30 um, with sites under clock wires counted as full. A point in
+  a macro or halo moves out only where cells beside the macro would be out
+  of reach, and is dropped otherwise,
+- a target beside every logic cell still beyond 230 um of all targets.
+
+On release 1.1 this gives 81 clusters: 4 in channels, 76 on the grid and 1
+for cover. The count is above the plan's 65 because the pitch holds on the
+thin rows along the die's edges and the macro ends. ``spare_cover.py check``
+judges the placed layout: it takes each cluster's centre as the mean of its
+cells, requires every cluster whole and within 50 um of its centre, and
+fails on any logic cell beyond 250 um of a whole cluster.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage removes the fill, seeds each cluster's cells in a block of rows at
+its target, and legalizes them with every cell of release 1.1 locked, so the
+spares take free sites only. Each tie then takes the eight nearest open
+inputs of its group. The spares are marked dont_touch in the database, so
+no later repair sizes, moves or removes them. They stay out of the chains and
+off the tree.
+
+Laying the tie nets on a routed block makes the router move neighbouring
+wires. In a first run it rewired 424 nets, 34 of them clock nets, which would
+move the insertion delays that the chip balances its three copies to. The
+stage therefore turns each of release 1.1's 4,606 clock nets into special
+wiring before it places anything, which the router keeps out of and never
+changes, and blocks the sites under their Metal1 and Metal2 shapes while the
+spares are legalized, since a spare pin under such a wire has no access. After
+the route, ``scripts/splice_nets.py`` puts back every clock net's original
+wiring from release 1.1's DEF, checking that it joins the same pins, and the
+spliced layout is read back for its checks and the database. Holding every
+net in this way left 451 spare pins without access, so signal nets stay free,
+and the router moved 351 of them in the final run. Sign-off judges their
+timing.
+
+Hooking a spare
+~~~~~~~~~~~~~~~
+
+``make spares-list`` writes ``eco/spare_inventory.txt`` (every spare and tie
+with its group, cell and place) and ``eco/spare_hookup.txt``, which gives for
+each cluster and the bank the nearest nets that a metal-only change must use,
+with their loads, room under the fanout limit of 8 and hookup length:
+
+- free-running ``clk`` and ``ring_clk`` leaves, and gated leaves with the
+  gate and the net on its GATE pin,
+- the ``rst_n``-only nets of each clock domain and the core-reset nets,
+- the ``scan_en`` tree.
+
+A spare flop is hooked to a leaf of the clock that its RTL register uses,
+behind the same gate and enable, never to the nearest leaf: a status bit
+under a cancellation bank's gate would load only about 2,110 cycles a search.
+It takes ``rst_n``-only or the core reset as its RTL register does, and a
+used spare gate takes its SCE from ``scan_en``, or it stays shut in shift.
+Hookups of 250 um add load to a leaf and cut hold into its other sinks at
+fast, so the change must be timed at every corner before it is released.
+Two gaps are known: the ``rst_n``-only nets lie within about 300 by 250 um
+around the register file and ring logic (77 groups are more than 250 um from
+one with room), and no core-reset net with room lies below y = 433 um.
+
 Checks
 ------
 

@@ -80,6 +80,15 @@ spares-list: $(SPARES_RESULTS_DIR)/6_final.def
 	  echo "# change instance master"; cat $(SPARES_RESULTS_DIR)/changed_instances.txt; } > eco/changed_instances_spares.txt
 	@grep -h "^Changed instances" $(SPARES_RESULTS_DIR)/logs/6_1_spares.log
 
+# doc/spares.png is generated from the spare level's final DEF by this rule
+# and committed.
+.PHONY: spares-picture
+spares-picture: $(SPARES_RESULTS_DIR)/6_final.def scripts/spare_picture.py scripts/def_reader.py
+	@mkdir -p $(SPARES_RESULTS_DIR)/logs
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< --lef $(SPARES_LEFS) --reach $(SPARE_REACH) --out doc/spares.png \
+	  > $(SPARES_RESULTS_DIR)/logs/spare_picture.log 2>&1 || { tail -5 $(SPARES_RESULTS_DIR)/logs/spare_picture.log; exit 1; }
+	@tail -1 $(SPARES_RESULTS_DIR)/logs/spare_picture.log
+
 # SPARE CHECKS
 # The layout checks of release 1.1 on the spare layout, the spares' own
 # checks, the macro comparison and the wiring comparison with release 1.1,
@@ -126,6 +135,30 @@ $(SPARES_LAYOUT_CHECKS): spares-%: $(SPARES_RESULTS_DIR)/6_final.def $(SPARES_RE
 	  CHECK_GDS=$(SPARES_RESULTS_DIR)/6_final.gds $(OPENROAD) scripts/$*.tcl > $(SPARES_RESULTS_DIR)/reports/6_final_$*.rpt 2>&1 \
 	  || { grep -v "^\[\|^  sg13g2\|^  RM_" $(SPARES_RESULTS_DIR)/reports/6_final_$*.rpt | tail -20; exit 1; }
 	@tail -1 $(SPARES_RESULTS_DIR)/reports/6_final_$*.rpt
+
+# LIMIT SHARES
+# Every driver's share of its capacitance and slew limits on the updated
+# kit, from the parasitics that a sign-off run of the level left in its
+# folder (build/signoff/<level> after make signoff).
+define limit_share
+	@mkdir -p $(1)/reports
+	DESIGN_NAME=$(DESIGN_NAME) CHECK_SDC=$(SDC_FILE) TECH_LEF=$(TECH_LEF) SC_LEF=$(KIT_UPDATE_DIR)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" \
+	  CHECK_NETLIST=$(1)/6_final.v SLOW_SPEF=$(2)/parasitics/slow_1p08V_125C.spef FAST_SPEF=$(2)/parasitics/fast_1p32V_m40C.spef \
+	  $(OPENROAD) -threads $(NUM_CORES) scripts/limit_share.tcl > $(1)/reports/limit_share.rpt 2>&1 \
+	  || { tail -5 $(1)/reports/limit_share.rpt; exit 1; }
+	@grep "^slow\|^fast\|^Limit share" $(1)/reports/limit_share.rpt
+endef
+
+SPARES_SHARE_SIGNOFF ?= build/signoff/$(SPARES_DESIGN)
+ECO2_SHARE_SIGNOFF ?= build/signoff/$(ECO2_DESIGN)
+
+.PHONY: spares-limit-share eco2-limit-share
+spares-limit-share:
+	$(call limit_share,$(SPARES_RESULTS_DIR),$(SPARES_SHARE_SIGNOFF))
+
+eco2-limit-share:
+	$(call limit_share,$(ECO2_RESULTS_DIR),$(ECO2_SHARE_SIGNOFF))
 
 # VIEWS
 # Written as release 1.1's are, one session a corner.

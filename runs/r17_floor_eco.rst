@@ -10,9 +10,9 @@ Changed registers
 -----------------
 
 The patched RTL synthesized to 42,726 instances against 43,805 for the
-frozen RTL. Synthesis optimizes across units, and the new critical path
-estimate (FLOW-046) moved cells in every unit, so a structural comparison of
-the two netlists flagged most of the design. ``scripts/eco_cones.py`` now
+frozen RTL. Synthesis optimizes across units and mapped unchanged logic
+differently (R22d gives the cause), so a structural comparison of the two
+netlists flagged most of the design. ``scripts/eco_cones.py`` now
 compares logic values over 8,192 random patterns, with every register, port,
 macro and gate output given the same pattern in both netlists, and found 220
 changed endpoints: the 192 pins of the 64 new flops, the 12 of the four new

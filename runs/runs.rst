@@ -217,3 +217,35 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.095
      - ``r20_release.rst``
+   * - R22
+     - cea9627
+     - release 1.1 review findings: early runs, floors from the model,
+       limit shares, trial syntheses (no new layout)
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.095
+     - ``r22_review_findings.rst``
+   * - R23
+     - d92c6ba
+     - spare stage on release 1.1 and whole sign-off of
+       ``prach_detector_spares``: 30 passed, ``record`` failed (no row)
+     - +0.433
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r23_spare_stage.rst``
+   * - R24
+     - d92c6ba
+     - the same layout with ``--record``: SIGNOFF PASS, 30 checks
+     - +0.433
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r23_spare_stage.rst``

@@ -43,3 +43,18 @@ prach_detector_eco2,setup_slack_ns,0.434509
 prach_detector_eco2,synth_cells,42716
 prach_detector_eco2,timed_endpoints,45558
 prach_detector_eco2,wire_length_um,5.08388e+06
+prach_detector_spares,bench_latency_cycles,79836
+prach_detector_spares,cell_area_um2,1.12429e+06
+prach_detector_spares,core_area_um2,4.39975e+06
+prach_detector_spares,die_area_um2,4.49301e+06
+prach_detector_spares,eco_changed_cells,1806
+prach_detector_spares,excepted_endpoints,3066
+prach_detector_spares,exceptions,12
+prach_detector_spares,hold_slack_ns,0.098998
+prach_detector_spares,max_delays_ns,48.51
+prach_detector_spares,period_ns,8.51
+prach_detector_spares,power_mw,45.903
+prach_detector_spares,setup_slack_ns,0.432669
+prach_detector_spares,synth_cells,42716
+prach_detector_spares,timed_endpoints,45558
+prach_detector_spares,wire_length_um,5.10293e+06

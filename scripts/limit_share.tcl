@@ -28,14 +28,42 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in}]
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
-# A driver without parasitics would be judged on its pin loads alone.
-with_output_to_variable annotation report_parasitic_annotation
-puts [string trim $annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+# A driver without parasitics would be judged on its pin loads alone. An
+# output that drives no net, such as a spare cell's, has nothing to annotate.
+close [file tempfile annotation_file]
+report_parasitic_annotation -report_unannotated > $annotation_file
+set stream [open $annotation_file r]
+set annotation [read $stream]
+close $stream
+file delete $annotation_file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts "ERROR: the parasitic annotation report could not be read"
   exit 1
 }
+set unannotated 0
+set unconnected 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "unannotated" || $name eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq "" || $net eq "NULL"} {
+    incr unconnected
+  } else {
+    incr unannotated
+  }
+}
+if {$unannotated + $unconnected != $listed} {
+  puts "ERROR: $listed unannotated drivers reported, [expr {$unannotated + $unconnected}] read"
+  exit 1
+}
+puts "Drivers without parasitics: $unannotated on nets, $unconnected driving no net, $partial only partly annotated"
 if {$unannotated > 0 || $partial > 0} {
   puts "ERROR: $unannotated drivers without parasitics and $partial only partly annotated"
   exit 1
