@@ -281,3 +281,13 @@ read multiplexer that the change left dead, and the rest are repair cells
 (85 added buffers and diodes, 7 resized cells and one moved buffer).
 Sign-off counts 592, since it counts as moved the cells whose origin moved
 with a resize. ``eco/changed_instances_eco2.txt`` lists every change.
+
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 adds spare cells by a placement ECO on release 1.1's final
+database, as the level ``prach_detector_spares``. Unlike the two ECOs above
+it changes no cell of the design, and its steps are in the floorplan note
+(Spare cells). ``eco/changed_instances_spares.txt`` lists the 2,049 added
+instances, which ``make spares-list`` writes with the inventory and the hookup
+list.

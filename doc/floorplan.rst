@@ -627,8 +627,9 @@ used spare gate takes its SCE from ``scan_en``, or it stays shut in shift.
 Hookups of 250 um add load to a leaf and cut hold into its other sinks at
 fast, so the change must be timed at every corner before it is released.
 Two gaps are known: the ``rst_n``-only nets lie within about 300 by 250 um
-around the register file and ring logic (77 groups are more than 250 um from
-one with room), and no core-reset net with room lies below y = 433 um.
+around the register file and ring logic (76 of the 82 groups are more than
+250 um from one with room), and no core-reset net with room lies below y =
+433 um (28 groups are more than 250 um from one, up to 710 um).
 
 Checks
 ------
@@ -678,6 +679,34 @@ every ``ring_clk`` cycle, and every register is read at the end.
 ``tests/cases/reset_skid_valid_unreset.sed``,
 ``reset_slot_tail_unreset.sed`` and ``reset_next_search_unreset.sed`` each
 leave one register without its reset, and the run fails on each.
+
+``make spares-checks`` runs release 1.1's layout checks, the scan flush and
+the four-state reset on the spare level, and adds its own:
+
+- ``make spares-cover`` (``scripts/spare_cover.py check``): every cluster
+  whole and within 50 um of its centre, and every logic cell within 250 um
+  of a whole cluster. It fails on the layout that
+  ``tests/cases/spares_cluster_removed.sed`` makes, with cluster c24 taken
+  out and 165 cells left beyond 250 um.
+- ``make spares-structure`` (``scripts/check_spares.py``): the mix of every
+  cluster and of the bank, every spare input on a tie of its own group with
+  eight loads at most, the bank's clock wiring, no spare output connected, no
+  spare pin on a net of the design and no design pin on a spare net (so no
+  spare is on a chain or the tree), and none of the kit update's dropped
+  cells. It fails on each of ``tests/cases/spares_output_connected.sed``,
+  ``spares_input_untied.sed`` and ``spares_bank_short.sed``.
+- ``make spares-floorplan``: this check against release 1.1's DEF. Spare
+  flops are counted apart from the chains here, and a spare on a chain shows
+  as one flop too many.
+- ``make spares-wiring`` (``scripts/compare_wiring.py``): every clock net's
+  wiring as in release 1.1, no net removed and every new net routed. It fails
+  on ``tests/cases/spares_clock_rewired.sed``.
+- ``make spares-clock`` (``scripts/compare_insertion.py``), with the views:
+  the insertion delays at slow, typical and fast against release 1.1's. It
+  fails on a log edited by ``tests/cases/spares_insertion_moved.sed``.
+
+The scan flush counts only flops outside the spares, and the four-state reset
+run passes with the spare flops' RESET_B tied low.
 
 Open points
 -----------

@@ -497,6 +497,53 @@ moved from 2.765 to 2.770 ns at slow and from 1.189 to 1.191 ns at fast.
 The new flops arrive 0.075 ns (slow) and 0.026 ns (fast) after the register
 file's mean (``make eco2-register-skew``).
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers (``prach_detector_spares``,
+see the floorplan note, Spare cells): 81 clusters of 18 spares and a bank of
+32 spare flops, 2,049 instances with their ties, all tied and unconnected
+at their outputs. It is a placement ECO on release 1.1's final database.
+For the chip it changes:
+
+- the views, which come from ``build/prach_detector_spares/views/`` and
+  replace release 1.1's set whole,
+- the base layers under the block, where fill gave way to the spares,
+- nothing else: function, register map, pins, outline, macros, TopMetal1
+  straps, modes, scan chains (10,457 flops, lengths as in release 1.1) and
+  the clock tree are release 1.1's.
+
+The abstract holds the same pins, supply straps and obstructions as release
+1.1's, and only the order of the VDD and VSS pins in the file differs. The
+Liberty models stay within the view check's tolerance of flat timing, as
+before. Release 1.1's clock wiring is held through the stage, so the
+insertion delays that the chip balances the three copies to did not move at
+the views' resolution:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 2.644 ns
+     - 1.680 ns
+     - 1.133 ns
+   * - ``ring_clk``
+     - 0.791 ns
+     - 0.503 ns
+     - 0.343 ns
+
+The port constraints name a register near the mean arrival as their
+reference pin, and the release 1.2 SDC names another one than release 1.1's,
+because the signal wires that the router moved shift the arrivals by under
+1 ps. The spare flops are outside the chains and hold 0, so the chip's test
+patterns see them as constant. ``eco/spare_inventory.txt`` and
+``eco/spare_hookup.txt`` are what a later metal-only change of the block
+starts from.
+
 Closes and views
 ----------------
 
@@ -515,7 +562,8 @@ clock tree and grid layers held to the first close by the sign-off's
 
 The chip takes the first close's views with the installed kit, and the ECO's
 views once it moves to the updated kit. Release 1.1 replaces the ECO's set
-with its own, on the updated kit. The sets must not be mixed.
+with its own, on the updated kit, and release 1.2 replaces release 1.1's.
+The sets must not be mixed.
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +585,10 @@ with its own, on the updated kit. The sets must not be mixed.
      - updated
      - ``make eco2-views``
      - ``build/prach_detector_eco2/views/``
+   * - release 1.2
+     - updated
+     - ``make spares-views``
+     - ``build/prach_detector_spares/views/``
 
 Each folder holds the same set of files.
 
@@ -579,8 +631,8 @@ Each folder holds the same set of files.
   20 fF loads, which the chip replaces with its own.
 - The make fails if the abstract holds any TopMetal2 shape.
 
-``make views-check``, ``make eco-views-check`` and ``make eco2-views-check``
-(``scripts/check_views.tcl``) read each set of views back as the chip reads
+``make views-check``, ``make eco-views-check``, ``make eco2-views-check`` and
+``make spares-views-check`` (``scripts/check_views.tcl``) read each set of views back as the chip reads
 it, and fail where a view is missing, cannot be read or disagrees:
 
 - The netlist is linked with the kit's cells and the SRAM, and its ports are
