@@ -490,7 +490,7 @@ are that reviewer's findings. R1 to R4 came from a review of release 1.1.
      - low
      - ``scripts/limit_share.tcl`` reproduces R09's and R14's capacitance
        figures and measures both levels of release 1.1 and 1.2.
-     - R22c and R24, and the script fails on halved limits
+     - R22c and R25, and the script fails on halved limits
    * - R4
      - Synthesis of the patched copy gives 42,716 cells against 43,795,
        though the patch adds 64 flops and 4 gates.

@@ -694,7 +694,8 @@ the four-state reset on the spare level, and adds its own:
   spare pin on a net of the design and no design pin on a spare net (so no
   spare is on a chain or the tree), and none of the kit update's dropped
   cells. It fails on each of ``tests/cases/spares_output_connected.sed``,
-  ``spares_input_untied.sed`` and ``spares_bank_short.sed``.
+  ``spares_input_untied.sed``, ``spares_bank_short.sed`` and
+  ``spares_on_chain.sed`` (a spare flop's SCD moved onto ``scan_in[0]``).
 - ``make spares-floorplan``: this check against release 1.1's DEF. Spare
   flops are counted apart from the chains here, and a spare on a chain shows
   as one flop too many.

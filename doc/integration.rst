@@ -518,7 +518,7 @@ The abstract holds the same pins, supply straps and obstructions as release
 Liberty models stay within the view check's tolerance of flat timing, as
 before. Release 1.1's clock wiring is held through the stage, so the
 insertion delays that the chip balances the three copies to did not move at
-the views' resolution:
+the views' resolution (R25, ``make spares-clock``):
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,11 @@ R23 ran every check on the layout. 30 passed, and ``record`` failed because
    figures: ... setup_slack_ns=0.43267 hold_slack_ns=0.098998 ... eco_changed_cells=1806
    SIGNOFF FAIL prach_detector_spares (not signed off): 30 passed; failed: record
 
+A first ``--only`` trial of ``frozen`` had ``FILLER_*`` under ``except`` as
+well and failed on it (``frozen.except names that match no change:
+FILLER_*``): sign-off does not count fill, so removed and new fill need no
+entry.
+
 No check counts the tied spares against the design. ``structure`` passes
 with the spare outputs unconnected and every spare input on a tie, and
 ``clocks`` passes with the spare flops' CLK tied low. ``frozen`` lets the

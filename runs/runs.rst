@@ -249,3 +249,25 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.124
      - ``r23_spare_stage.rst``
+   * - R25
+     - 8600388
+     - release 1.2: clean clone, ``make signoff`` on all four levels
+       (SIGNOFF PASS 30, 31, 31, 31) and ``make handoff``; figures of the
+       spare level
+     - +0.433
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r25_release.rst``
+   * - R26
+     - 8600388
+     - release 1.2: ``signoff run --release`` on ``prach_detector_spares``
+     - +0.433
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r25_release.rst``
