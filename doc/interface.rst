@@ -183,7 +183,8 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - CONTROL
      - RW
      - 0
-     - bit 0 ENABLE, bit 1 CORE_RESET (writing 1 starts a core reset, reads 0)
+     - bit 0 ENABLE, bit 1 CORE_RESET (writing 1 starts a core reset, reads 0),
+       bit 2 CLEAR_WRAP (writing 1 clears ERROR_WRAP, reads 0; release 1.3)
    * - 0x01
      - THRESHOLD
      - RW
@@ -214,7 +215,8 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - RO
      - 0
      - bit 0 search active, bits 2:1 slot records in use, bit 3 core reset
-       active, bits 5:4 number of the next search
+       active, bits 5:4 number of the next search, bit 6 ERROR_WRAP (an error
+       counter wrapped; release 1.3)
    * - 0x07
      - CHIP_COUNT
      - RO
@@ -263,11 +265,13 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - bits 15:0, noise floor F of pass 2 of the last search that ended
        (release 1.1)
 
-Counters wrap at 65,536. The register file and the counters are cleared only by
-``rst_n``. CHIP_COUNT and STATUS follow the ``clk`` datapath.
+Counters wrap at 65,536. The register file, the counters and ERROR_WRAP are
+cleared only by ``rst_n``. CHIP_COUNT and STATUS bits 5:0 follow the ``clk``
+datapath.
 
 Release 1.0 has no FLOOR_1 or FLOOR_2. In it, addresses 0x0E and 0x0F are
-unused and read 0, like every address above 0x0D.
+unused and read 0, like every address above 0x0D. Releases 1.0 to 1.2 have no
+ERROR_WRAP or CLEAR_WRAP: STATUS bit 6 reads 0, and CONTROL bit 2 is ignored.
 
 Each register is written and read whole. A write changes the register file
 at once, but a search in progress keeps its snapshot of THRESHOLD, WINDOW_LENGTH,
@@ -300,6 +304,33 @@ frame that returns 0xC0 was not performed and carries the bytes that were
 sent, so its read must be repeated. Until the first search ends, both read 0
 with SEARCHES 0.
 
+Error counter wrap flag
+-----------------------
+
+Release 1.3 adds ERROR_WRAP (STATUS bit 6), so that software which collects
+the error counters once per measurement period can tell a difference of two
+reads that is exact from one that is only a lower bound. In a fault,
+DROPPED_RECORDS can count 7,500 records a second (750 searches with up to 10
+records each), and wraps within about ten seconds.
+
+- ERROR_WRAP is set at the edge at which DROPPED_STROBES, OVERRUNS or
+  DROPPED_RECORDS wraps from 0xFFFF to 0, that is when an event of that
+  counter arrives while it holds 0xFFFF. The counters keep wrapping.
+- SEARCHES, DETECTIONS_1 and DETECTIONS_2 never set it. SEARCHES counts at
+  the known slot rate, and the floor read procedure compares two of its reads.
+- A CONTROL write with CLEAR_WRAP (bit 2) set clears it. The same write also
+  writes ENABLE, and starts a core reset if CORE_RESET is set, as before.
+- ``rst_n`` clears it. A core reset leaves it, like the counters.
+
+Once a period, software reads STATUS, writes CONTROL with CLEAR_WRAP set and
+ENABLE as it stands, and then reads the three counters. It takes each
+difference from the previous period's read modulo 65,536. If ERROR_WRAP read 1,
+a counter wrapped since the previous clear, and the differences are only lower
+bounds. The flag has no read-and-clear, so a wrap between the STATUS read and
+the clear, one ring access later, is not seen, and one between the clear and
+the counter reads shows a period late. At the highest event rate a counter
+wraps at most once in about nine seconds.
+
 Where requests meet
 -------------------
 
@@ -323,6 +354,11 @@ Where requests meet
    * - ring read of a counter in the cycle it counts
      - The read returns the value before or after the count. The order is
        free.
+   * - ring read of STATUS in the cycle in which a counter wraps
+     - The read returns ERROR_WRAP before or after it is set. The order is
+       free.
+   * - counter wrap at the edge of a CONTROL write with CLEAR_WRAP
+     - ERROR_WRAP stays set, and the counter wraps. The wrap is not lost.
    * - ring read of FLOOR_1 or FLOOR_2 in the cycle in which they are
        written
      - The read returns the value before or after the write. The order is

@@ -519,6 +519,13 @@ request held stable with a toggle through a ``sync_cell``, and returns as an
 acknowledge toggle through a ``sync_cell`` in ``ring_clk``. Read data is
 qualified by the acknowledge. The register file is on the ``clk`` side.
 
+From release 1.3 the register file also holds ERROR_WRAP, one flop on the
+free-running ``clk`` with no clock gate. Its next state is 1 when the
+increment strobe of DROPPED_STROBES, OVERRUNS or DROPPED_RECORDS arrives
+while that counter holds 0xFFFF, and otherwise its own state, cleared by a
+CONTROL write with bit 2 set. It resets with ``rst_n`` only, and STATUS bit 6
+reads it. The interface note gives what software sees.
+
 Result port
 ~~~~~~~~~~~
 
