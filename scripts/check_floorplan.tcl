@@ -499,6 +499,44 @@ proc scan_loads {net} {
   return $found
 }
 
+# Follows a reset pin back through repeaters and logic to the registers and
+# ports behind it. An empty result means the cone was too large to follow.
+proc reset_sources {iterm} {
+  set registers {}
+  set ports {}
+  set pending [list [$iterm getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 500} {
+      return {}
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {[string match "*dbBTerm*" $driver]} {
+      lappend ports [plain_name $driver]
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend pending [$pin getNet]
+      }
+    }
+  }
+  return [list $registers $ports]
+}
+
 proc find_port {name} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[plain_name $bterm] eq $name} {
@@ -508,6 +546,43 @@ proc find_port {name} {
   return NULL
 }
 
+# USED SPARES
+# A spare that a metal-only change puts into the design keeps its spare_ name.
+# USED_SPARES names the list of those spares (instance, cell and signal a
+# line), and the scan checks below take its flops as design flops.
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set problems {}
+  if {[catch {open $::env(USED_SPARES) r} handle]} {
+    lappend problems "cannot read $::env(USED_SPARES)"
+  } else {
+    foreach line [split [read $handle] "\n"] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+        continue
+      }
+      if {[llength $fields] < 3} {
+        lappend problems "unparsed line: $line"
+        continue
+      }
+      lassign $fields name cell
+      set inst [$block findInst $name]
+      if {![string match spare_* $name]} {
+        lappend problems "$name is no spare"
+      } elseif {$inst eq "NULL"} {
+        lappend problems "$name is not in the layout"
+      } elseif {[[$inst getMaster] getName] ne $cell} {
+        lappend problems "$name is a [[$inst getMaster] getName], not $cell"
+      } else {
+        dict set used_spares $name $inst
+      }
+    }
+    close $handle
+  }
+  puts "Used spares listed in $::env(USED_SPARES): [dict size $used_spares]"
+  judge used-spares $problems
+}
+
 set problems {}
 set scan_flops 0
 set spare_flops 0
@@ -515,9 +590,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $plain_masters} {
     lappend problems "[plain_name $inst] is no scan flop"
-  } elseif {$master in $scan_masters && [string match spare_* [plain_name $inst]]} {
-    # Spare flops keep their scan pins on ties and stay off the chains. A
-    # spare on a chain shows as one flop too many below.
+  } elseif {$master in $scan_masters && [string match spare_* [plain_name $inst]]
+            && ![dict exists $used_spares [plain_name $inst]]} {
+    # Free spare flops keep their scan pins on ties and stay off the chains.
+    # A free spare on a chain shows as one flop too many below.
     incr spare_flops
   } elseif {$master in $scan_masters} {
     incr scan_flops
@@ -530,6 +606,7 @@ foreach inst [$block getInsts] {
 
 set on_chains 0
 set lengths {}
+set chained [dict create]
 for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
   set clock [lindex $chain_clocks $index]
   set scan_in [find_port "scan_in\[$index\]"]
@@ -555,6 +632,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
       break
     }
     dict set visited $next 1
+    dict set chained [plain_name $next] $index
     lappend chain $next
     set loads [scan_loads [[$next findITerm Q] getNet]]
   }
@@ -592,6 +670,37 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
 }
 if {$on_chains != $scan_flops} {
   lappend problems "$on_chains of $scan_flops scan flops are on the chains"
+}
+
+# Used spare flops
+# The clock of a used flop is checked with its chain. Its reset must come
+# from a register of that clock, which rules out a spare tie and the other
+# clock's synchronizer.
+dict for {name inst} $used_spares {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {![dict exists $chained $name]} {
+    lappend problems "used spare $name is on no chain"
+  }
+  lassign [source_of [$inst findITerm CLK]] clock
+  set sources [reset_sources [$inst findITerm RESET_B]]
+  if {[llength $sources] == 0} {
+    lappend problems "reset of used spare $name could not be followed"
+    continue
+  }
+  lassign $sources registers ports
+  if {[llength $registers] == 0} {
+    lappend problems "reset of used spare $name comes from no register (ports: $ports)"
+  }
+  foreach register $registers {
+    lassign [source_of [$register findITerm CLK]] register_clock
+    if {$register_clock ne $clock} {
+      lappend problems "reset of used spare $name comes from [plain_name $register] on '$register_clock', not '$clock'"
+    }
+  }
+  puts "Used spare $name: chain [expr {[dict exists $chained $name] ? [dict get $chained $name] : {none}}],\
+    clock '$clock', reset from [join [lmap register $registers {plain_name $register}]] [join $ports]"
 }
 if {$spare_flops > 0} {
   puts "Spare flops off the chains: $spare_flops"
