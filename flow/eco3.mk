@@ -113,6 +113,17 @@ eco3-list: $(ECO3_RESULTS_DIR)/6_final.def
 	python3 scripts/spare_hookup.py --def $< $(addprefix --lef ,$(SPARES_LEFS)) --used $(ECO3_USED_SPARES) --target eco3-list \
 	  --inventory eco/spare_inventory.txt --hookup eco/spare_hookup.txt
 
+# doc/eco3.png is generated from the new level's final DEF by this rule and
+# committed.
+.PHONY: eco3-picture
+eco3-picture: $(ECO3_RESULTS_DIR)/6_final.def $(ECO3_START_DEF) $(ECO3_CONNECTIONS) $(ECO3_USED_SPARES) \
+    scripts/eco3_picture.py scripts/spare_picture.py scripts/def_reader.py
+	@mkdir -p $(ECO3_RESULTS_DIR)/logs
+	$(PYTHON_EXE) scripts/eco3_picture.py --def $< --start $(ECO3_START_DEF) --lef $(SPARES_LEFS) \
+	  --connections $(ECO3_CONNECTIONS) --used $(ECO3_USED_SPARES) --out doc/eco3.png \
+	  > $(ECO3_RESULTS_DIR)/logs/eco3_picture.log 2>&1 || { tail -5 $(ECO3_RESULTS_DIR)/logs/eco3_picture.log; exit 1; }
+	@tail -1 $(ECO3_RESULTS_DIR)/logs/eco3_picture.log
+
 # CHECKS
 # Release 1.2's layout checks and spare checks on the new layout, with the
 # used spares counted as design cells, the wiring comparison with release
