@@ -1,0 +1,1 @@
+s/(inc_dropped_strobe & (&counter_value\[3\]))/(inc_dropped_strobe \& (\&counter_value[3][15:1]))/
