@@ -22,6 +22,7 @@ export PRE_FINISH_TCL := tools/hooks/finish.tcl
 export PRE_ECO2_TCL := tools/eco2/hook.tcl
 export PRE_SPARES_TCL := tools/spares/hook.tcl
 export PRE_SPARES_FINAL_TCL := tools/spares/final.tcl
+export PRE_ECO3_TCL := tools/eco3/hook.tcl
 
 # SYNTHESIS
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(CONSTRAINT_FILES) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -170,7 +171,9 @@ cancellation-test-off:
 # The testbench also gets the netlist's count of flops and latches outside the
 # clock gates, which the chains must hold between them. NETLIST_CHECK_DIR
 # names the results folder whose final netlist both runs take, and
-# NETLIST_TEST_DIR the tests folder of their benches.
+# NETLIST_TEST_DIR the tests folder of their benches. Spare flops count only
+# when USED_SPARES names a list of used spares (instance, cell and signal
+# a line) that holds them, because a used spare keeps its spare_ name.
 SCAN_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 NETLIST_CHECK_DIR ?= $(RESULTS_DIR)
 SCAN_NETLIST ?= $(NETLIST_CHECK_DIR)/6_final.v
@@ -181,9 +184,24 @@ scan-flush: $(SCAN_NETLIST)
 	@mkdir -p $(NETLIST_CHECK_DIR)/scan $(NETLIST_CHECK_DIR)/logs
 	awk '/^module sg13g2_sdfrbpq_[12] /{skip=1} skip&&/^endmodule/{skip=0; next} !skip' $(SCAN_CELL_MODELS) \
 	  > $(NETLIST_CHECK_DIR)/scan/stdcell_models.v
+	awk -v used='$(USED_SPARES)' ' \
+	  BEGIN { \
+	    while (used != "" && (status = (getline line < used)) > 0) { \
+	      if (line ~ /^#/ || line ~ /^[ \t]*$$/) continue; \
+	      if (split(line, field) < 3) { print "scan-flush: unparsed line in " used ": " line > "/dev/stderr"; bad = 1 } \
+	      listed[field[1]] = field[2]; \
+	    } \
+	    if (used != "" && status < 0) { print "scan-flush: cannot read " used > "/dev/stderr"; bad = 1 } \
+	  } \
+	  /^ *sg13g2_(s?df|dl[hl])/ && ($$2 !~ /^spare_/ || $$2 in listed) { flops++; seen[$$2] = $$1 } \
+	  END { \
+	    for (name in listed) if (listed[name] ~ /^sg13g2_(s?df|dl[hl])/ && seen[name] != listed[name]) { \
+	      print "scan-flush: used spare " name " is no " listed[name] " of the netlist" > "/dev/stderr"; bad = 1 } \
+	    if (bad) exit 1; \
+	    print flops + 0 }' $< > $(NETLIST_CHECK_DIR)/scan/flop_count.txt || { rm -f $(NETLIST_CHECK_DIR)/scan/flop_count.txt; exit 1; }
 	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(NETLIST_CHECK_DIR)/scan/stdcell_models.v \
 	  $(NETLIST_TEST_DIR)/scan/scan_flops.v $< $(NETLIST_TEST_DIR)/scan/scan_flush_tb.sv --top scan_flush_tb --threads 4 --build-threads 4 --seed 1 \
-	  +flops=$$(grep -E '^ *sg13g2_(s?df|dl[hl])' $< | grep -cv '^ *[a-z0-9_]* spare_') > $(NETLIST_CHECK_DIR)/logs/scan_flush.log 2>&1 \
+	  +flops=$$(cat $(NETLIST_CHECK_DIR)/scan/flop_count.txt) > $(NETLIST_CHECK_DIR)/logs/scan_flush.log 2>&1 \
 	  && grep -qx "SCAN PASS" $(NETLIST_CHECK_DIR)/logs/scan_flush.log || { grep "^chain\|SCAN" $(NETLIST_CHECK_DIR)/logs/scan_flush.log; exit 1; }
 	@grep "^chain\|SCAN" $(NETLIST_CHECK_DIR)/logs/scan_flush.log
 
@@ -209,3 +227,50 @@ four-state-reset: $(NETLIST_CHECK_DIR)/6_final.v
 	  > $(NETLIST_CHECK_DIR)/logs/four_state_reset.log 2>&1 \
 	  && grep -qx "RESET PASS" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log || { grep "^RESET\|rror" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log; exit 1; }
 	@grep "^model floors\|^checked\|^RESET" $(NETLIST_CHECK_DIR)/logs/four_state_reset.log
+
+# RELEASE 1.3 BENCHES
+# The register file's wrap bench runs on the patched RTL as the unit benches
+# do. ECO3_UNIT_SOURCE can name another copy of the patched source, such as
+# one whose register file a tests/cases/wrap_*.sed script has edited. Its log
+# goes beside that copy.
+ECO3_UNIT_SOURCE ?= $(ECO3_SOURCE_DIR)
+ECO3_UNIT_LOG = $(dir $(ECO3_UNIT_SOURCE))logs/unit/register_file_wrap_tb.log
+ECO3_UNIT_RTL = $(patsubst $(ECO3_SOURCE_DIR)/%,$(ECO3_UNIT_SOURCE)/%, \
+  $(shell python3 -c 'import json; print(*json.load(open("$(ECO3_JSON)"))["files"])'))
+
+.PHONY: eco3-unit eco3-gate-wrap
+eco3-unit: eco3-source
+	@mkdir -p $(dir $(ECO3_UNIT_LOG))
+	@$(SIM) sim +define+FUNCTIONAL $(SIM_MODELS) $(ECO3_UNIT_RTL) $(ECO3_UNIT_SOURCE)/tests/unit/register_file_wrap_tb.sv \
+	  --top register_file_wrap_tb --seed 1 --timescale 1ns/1ps > $(ECO3_UNIT_LOG) 2>&1 \
+	  && grep -q "^PASS" $(ECO3_UNIT_LOG) || { echo "register_file_wrap_tb: failed, see $(ECO3_UNIT_LOG)"; tail -5 $(ECO3_UNIT_LOG); exit 1; }
+	@echo "register_file_wrap_tb: $$(grep -m1 '^PASS' $(ECO3_UNIT_LOG))"
+
+# The wrap run of the top bench on a netlist of release 1.3, by default the
+# final one. ECO3_GATE_NETLIST can name the synthesized netlist instead, and
+# the log goes beside the netlist. The netlist is not built here, so a missing
+# one fails. The kit's flop models
+# change Q in the same step as the clock, so they are copied with a 0.1 ns
+# delay on each output, as the scan flush and the four-state reset do for
+# the scan flops, and a latch other than the clock gate has no such copy and
+# fails the run. Scan stays off, as the bench holds scan_en and test_mode at 0.
+ECO3_GATE_NETLIST ?= $(ECO3_RESULTS_DIR)/6_final.v
+ECO3_GATE_LOG = $(dir $(ECO3_GATE_NETLIST))logs/gate_wrap_$(basename $(notdir $(ECO3_GATE_NETLIST))).log
+ECO3_BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ECO3_JSON)"))["bench"]["files"])')
+
+eco3-gate-wrap: eco3-source
+	@test -f "$(ECO3_GATE_NETLIST)" || { echo "eco3-gate-wrap: no netlist $(ECO3_GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(ECO3_RESULTS_DIR)/gate $(dir $(ECO3_GATE_LOG))
+	@latches=$$(grep -oE '^ *sg13g2_(dl[hl][a-z0-9_]*|lgcp_[0-9])' $(ECO3_GATE_NETLIST) | sort -u); \
+	  test -z "$$latches" || { echo "eco3-gate-wrap: no delayed model for" $$latches; exit 1; }
+	awk '/^module sg13g2_s?df/ { flop = $$2; delayed = 0 } \
+	  flop != "" && sub(/^\tbuf \(Q/, "\tbuf #0.1 (Q") { delayed++ } { print } \
+	  /^endmodule/ { if (flop != "" && !delayed) missing = missing " " flop; flop = "" } \
+	  END { if (missing != "") { print "eco3-gate-wrap: no output buffer to delay in" missing > "/dev/stderr"; exit 1 } }' \
+	  $(SCAN_CELL_MODELS) > $(ECO3_RESULTS_DIR)/gate/stdcell_models.v
+	$(SIM) sim -nospecify +define+FUNCTIONAL $(filter-out $(SCAN_CELL_MODELS),$(SIM_MODELS)) $(ECO3_RESULTS_DIR)/gate/stdcell_models.v \
+	  $(ECO3_GATE_NETLIST) $(ECO3_BENCH_FILES) --top prach_detector_tb --threads 4 --build-threads 4 \
+	  +test=wrap +period_ns=$(BENCH_PERIOD) > $(ECO3_GATE_LOG) 2>&1 \
+	  && grep -qx "BENCH PASS" $(ECO3_GATE_LOG) && ! grep -q "BENCH FAIL" $(ECO3_GATE_LOG) \
+	  || { grep "^ERROR" $(ECO3_GATE_LOG) | head -5; echo "eco3-gate-wrap: failed, see $(ECO3_GATE_LOG)"; exit 1; }
+	@grep "^runs\|BENCH" $(ECO3_GATE_LOG)
