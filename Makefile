@@ -52,6 +52,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/spares.mk
+include flow/eco3.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v
@@ -63,11 +64,12 @@ early: $(RESULTS_DIR)/3_place.def
 ci-flow: $(RESULTS_DIR)/3_place.def
 
 # The first close, the ECO on the late kit update, the functional ECO of
-# release 1.1 and the spare cells of release 1.2 are signed off one after the
-# other, each followed by the project's own checks.
-.PHONY: signoff-first signoff-eco signoff-eco2 signoff-spares
+# release 1.1, the spare cells of release 1.2 and the metal-only change of
+# release 1.3 are signed off one after the other, each followed by the
+# project's own checks.
+.PHONY: signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3
 signoff:
-	$(MAKE) -k signoff-first signoff-eco signoff-eco2 signoff-spares
+	$(MAKE) -k signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3
 
 signoff-first: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
@@ -85,13 +87,19 @@ signoff-spares: $(SPARES_RESULTS_DIR)/6_final.gds eco2-source
 	signoff run signoff/$(DESIGN_NAME)_spares.toml
 	$(MAKE) -k spares-checks
 
+signoff-eco3: $(ECO3_RESULTS_DIR)/6_final.gds eco3-source
+	signoff run signoff/$(DESIGN_NAME)_eco3.toml
+	$(MAKE) -k eco3-checks eco3-unit eco3-gate-wrap
+
 # HAND-OFF
-# The views of all four levels, each read back as the chip reads it, the
-# ECOs' lists of changed instances, and the spares' inventory and hookup
-# list.
+# The views of all five levels, each read back as the chip reads it, the
+# ECOs' lists of changed instances, the spares' inventory and hookup list,
+# and the list of used spares. The metal-only change's clock insertion and
+# port timing are compared with release 1.2's.
 .PHONY: handoff
-handoff: views eco-views eco-list eco2-views eco2-list spares-views spares-list
-	$(MAKE) -k views-check eco-views-check eco2-views-check spares-views-check spares-clock
+handoff: views eco-views eco-list eco2-views eco2-list spares-views spares-list eco3-views eco3-list
+	$(MAKE) -k views-check eco-views-check eco2-views-check spares-views-check spares-clock eco3-views-check eco3-clock
+	$(MAKE) eco3-port-timing
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the RTL and its testbench, the flow runs through
@@ -102,12 +110,16 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out $(RESULTS_DIR)/signoff_function
 
-# Release 1.1's bench gates every landing too, on the patched copy, and the
-# constraints of both ECO levels are held to their limits on the netlists
-# that they start from.
-.PHONY: function-eco2 early-eco early-eco2 early-spares
+# The newest patched copy's bench, which holds release 1.1's, gates every
+# landing too, with the register file's wrap bench, and the constraints of
+# every ECO level are held to their limits on the netlists that they start
+# from.
+.PHONY: function-eco2 function-eco3 early-eco early-eco2 early-spares early-eco3
 function-eco2: eco2-source $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only $(FUNCTION_CHECKS) --out $(ECO2_RESULTS_DIR)/signoff_function
+
+function-eco3: eco3-source $(KIT_UPDATE_FILES)
+	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only $(FUNCTION_CHECKS) --out $(ECO3_RESULTS_DIR)/signoff_function
 
 early-eco: $(RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --early $< --out $(ECO_RESULTS_DIR)/signoff_early
@@ -118,7 +130,10 @@ early-eco2: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
 early-spares: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_spares.toml --early $< --out $(SPARES_RESULTS_DIR)/signoff_early
 
-ci: unit cancellation-test cancellation-test-off function function-eco2 ci-flow early early-eco early-eco2 early-spares
+early-eco3: $(ECO3_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
+	signoff run signoff/$(DESIGN_NAME)_eco3.toml --early $< --out $(ECO3_RESULTS_DIR)/signoff_early
+
+ci: unit cancellation-test cancellation-test-off function function-eco3 eco3-unit ci-flow early early-eco early-eco2 early-spares early-eco3
 
 clean:
 	rm -rf $(RESULTS_DIR)
