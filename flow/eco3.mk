@@ -52,9 +52,10 @@ eco3-synth: $(ECO3_RESULTS_DIR)/1_synth.v
 ECO3_START_DEF := $(SPARES_RESULTS_DIR)/6_final.def
 ECO3_CONNECTIONS := eco/wrap_connections.txt
 ECO3_ACCESS_GROUPS := bank c58 c59 c71 c72
+ECO3_START_ODB ?= $(SPARES_RESULTS_DIR)/6_final.odb
 ECO3_ENV = SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" PLATFORM_DIR=$(KIT_UPDATE_DIR) \
   RESULTS_DIR=$(ECO3_RESULTS_DIR) REPORTS_DIR=$(ECO3_RESULTS_DIR)/reports LOG_DIR=$(ECO3_RESULTS_DIR)/logs \
-  ECO3_START_ODB=$(SPARES_RESULTS_DIR)/6_final.odb ECO3_CONNECTIONS=$(ECO3_CONNECTIONS) ECO3_ACCESS_GROUPS="$(ECO3_ACCESS_GROUPS)"
+  ECO3_START_ODB=$(ECO3_START_ODB) ECO3_CONNECTIONS=$(ECO3_CONNECTIONS) ECO3_ACCESS_GROUPS="$(ECO3_ACCESS_GROUPS)"
 
 ECO3_INPUTS := flow/eco3.tcl flow/spares_final.tcl flow/setup.tcl flow/modes.tcl scripts/splice_nets.py $(ECO3_CONNECTIONS) \
                $(CONSTRAINT_FILES) $(PRE_CLOSE_TCL) $(PRE_ECO3_TCL) $(PRE_SPARES_FINAL_TCL) $(KIT_UPDATE_FILES) $(FLOW_LIB_FILES)
@@ -66,7 +67,7 @@ $(ECO3_RESULTS_DIR)/eco3.inputs: $(KIT_UPDATE_FILES) $(FLOW_LIB_FILES) FORCE
 # Pin access of every listed pin and of the spares near the register file,
 # with release 1.2's clock nets held, before anything is connected.
 .PHONY: eco3-access
-eco3-access: $(SPARES_RESULTS_DIR)/6_final.odb
+eco3-access: $(ECO3_START_ODB)
 	@mkdir -p $(ECO3_RESULTS_DIR)/logs $(ECO3_RESULTS_DIR)/reports
 	$(ECO3_ENV) ECO3_ACCESS_ONLY=1 $(PNR) flow/eco3.tcl > $(ECO3_RESULTS_DIR)/logs/6_0_eco3_access.log 2>&1 \
 	  || { tail -20 $(ECO3_RESULTS_DIR)/logs/6_0_eco3_access.log; exit 1; }

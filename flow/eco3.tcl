@@ -126,11 +126,17 @@ source [file join [file dirname [info script]] modes.tcl]
 # clusters named in ECO3_ACCESS_GROUPS, is reported with its access points,
 # and a listed pin without one stops the stage.
 # The router gives access points only to connected pins, so every open
-# output of those spares gets a net of its own for the probe.
+# output of those spares and of the listed cells gets a net of its own for
+# the probe.
+set listed [dict create]
+foreach connection $connections {
+  dict set listed [plain_name [lindex $connection 0]] 1
+}
 set probes {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
-  if {![string match spare_* $name] || [lindex [split $name _] 1] ni $::env(ECO3_ACCESS_GROUPS)} {
+  if {!([string match spare_* $name] && [lindex [split $name _] 1] in $::env(ECO3_ACCESS_GROUPS))
+      && ![dict exists $listed $name]} {
     continue
   }
   foreach iterm [$inst getITerms] {
