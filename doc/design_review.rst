@@ -500,3 +500,91 @@ are that reviewer's findings. R1 to R4 came from a review of release 1.1.
        ``xor2_1``). The cone comparison works register by register on
        logic, not on counts.
      - R22d
+
+Release 1.3 review
+------------------
+
+T1 to T4 are the findings on the plan for the metal-only change. R5 to R7
+came from a review of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - Routing the changed nets with every other net held stops on pin
+       access, as release 1.2's first route did with 451 spare pins. The
+       spare outputs have never been routed, and no cell may move to free
+       them.
+     - high
+     - Release 1.2's clock nets are held and signal nets may move, under a
+       target on rerouted nets. The stage counts every listed pin's access
+       points free of the held clock wires over its cell before it connects
+       anything, and stops on a pin without one.
+     - ``reports/eco3_pin_access.rpt`` (every listed pin had 36 to 141 free
+       points; the stage fails on the start edited by
+       ``tests/cases/eco3_access_blocked.sed``), the route with 0
+       violations, ``frozen`` with ``base_layers`` and the rerouted-net goal
+       (43 of at most 82), and ``make eco3-wiring`` on clock nets
+   * - T2
+     - A used flop keeps its ``spare_`` name, so the scan flush, the
+       floorplan check and the spare check would miscount it, and a flop put
+       between two neighbours of a chain can split one gate's run.
+     - high
+     - ``eco/spare_used.txt`` is generated from the connection list and read
+       by all three checks. The flop goes where the run of OVERRUNS' gate
+       meets a free-running run.
+     - ``make scan-flush``, ``make eco3-floorplan`` and ``make
+       eco3-structure`` on the new level, each failing with the list left
+       out and on ``tests/cases/eco3_used_*.sed``
+   * - T3
+     - Saturating counters blind the reader for good after a fault.
+     - medium
+     - The counters keep wrapping, and ERROR_WRAP records a wrap of any of
+       the three until CLEAR_WRAP. The counters' gates are untouched.
+     - ``make eco3-unit`` (each counter through 0xFFFF, the clear, a wrap at
+       the edge of a clear, the other counters), ``+test=wrap`` on the RTL
+       and on the final netlist (``make eco3-gate-wrap``), and ``equiv``
+       against the patched netlist
+   * - T4
+     - A bank gate needs a second load on the bank's ``scan_en`` net, which
+       has room for one.
+     - low
+     - ERROR_WRAP is clocked from a free-running leaf and needs no gate. Its
+       SCE takes the last load of ``net332``. The regenerated hookup list
+       ranks three ``scan_en``, ``rst_n``-only and core-reset nets per
+       group. It gives the bank's next ``scan_en`` nets at 34.9 um and
+       38.4 um from the bank's centre, nearer than the review's 107 um and
+       287 um, which measured from elsewhere.
+     - sign-off ``electrical`` on the new level, and ``eco/spare_hookup.txt``
+   * - R5
+     - The comment in ``signoff/prach_detector_spares.toml`` gave 83
+       clusters and a bank of 122 cells.
+     - low
+     - Corrected to 81 clusters and a bank of 105 cells (76 spares and 29
+       ties), 2,049 in all, as the inventory lists.
+     - ``eco/spare_inventory.txt``
+   * - R6
+     - The README gave about ten clusters where no logic cell is within
+       50 um, while the picture shows more in logic-free corners.
+     - low
+     - The inventory now gives each group's distance from its centre to the
+       nearest placed logic cell (clock and repair buffers count, fill, taps
+       and spares do not) and the exact count: 11 of 81 clusters. The
+       picture draws cluster areas, and corners with only buffers read as
+       empty there.
+     - the ``# GROUPS`` block of ``eco/spare_inventory.txt``
+   * - R7
+     - The bank's clock nets are typed SIGNAL, not CLOCK, and the README's
+       open list did not say so.
+     - low
+     - Listed as open. Retyping them in release 1.3 would make the stage
+       hold their wiring as clock nets and change nothing in the layers, but
+       the held-net rule and the wiring check would then treat the bank's
+       free leaves as clock nets of release 1.2. We kept release 1.2's types.
+     - README, open points

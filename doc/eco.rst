@@ -291,3 +291,156 @@ it changes no cell of the design, and its steps are in the floorplan note
 (Spare cells). ``eco/changed_instances_spares.txt`` lists the 2,049 added
 instances, which ``make spares-list`` writes with the inventory and the hookup
 list.
+
+Release 1.3 metal-only change
+=============================
+
+Release 1.3 adds the error counter wrap flag ERROR_WRAP (see the interface
+note, Error counter wrap flag) in the metal and via layers alone, on release
+1.2's final database, as the level ``prach_detector_eco3``. Every cell of
+release 1.2 keeps its name, master, orientation and place, fill too, so the
+chip keeps the base layers and swaps only the metal and via masks of the
+block.
+
+Patched sources
+---------------
+
+``eco/rtl_wrap.patch`` and ``eco/bench_wrap.patch`` go on top of release
+1.1's patches, and ``make eco3-source`` applies all four to a copy in
+``build/prach_detector_eco3/source``, which ``eco/prach_detector_eco3.json``
+names. The RTL patch adds one flop to the register file with its next state
+and the STATUS read entry. ``make eco3-synth`` synthesizes the copy as
+release 1.1's was, only to give the netlist that equivalence compares the
+layout with. The layout is never synthesized again.
+
+The change
+----------
+
+The function needs the wrap of three counters, a clear and a read entry. We
+built it from the netlist of release 1.2 and the spares of the bank, which
+lies 120 um south of the register file.
+
+- Each counter's incrementer is a ripple of ``nand2`` and ``nor2b`` cells.
+  Its carry into bit 15 (``u_ring.u_registers._0329_``, ``_0267_`` and
+  ``_0401_`` for DROPPED_STROBES, OVERRUNS and DROPPED_RECORDS) is the AND of
+  bits 14:0 and had one load. A spare ``mux2`` with A0 on its tie ANDs it
+  with bit 15, and a spare ``o21ai`` with A2 on its tie NANDs that with the
+  counter's increment pulse (``_3223_``, ``_3221_`` and ``_3224_``), which
+  also enables the counter's clock gate. The counters' gates and data paths
+  are not touched.
+- The clear uses the inverted CONTROL write decode
+  (``u_ring.u_registers._0443_``), inverted again by a spare ``a21oi`` with
+  A1 and A2 on its tie, and bit 2 of the held request data (``u_ring._018_``)
+  in a NAND.
+- The next state, a wrap or the flag while no clear is written, takes one
+  more ``o21ai`` NAND of two wraps, an ``a21oi`` and an ``o21ai``.
+- ERROR_WRAP is ``spare_bank_g1_ff9``. Its CLK moves from the bank's own
+  leaf to ``clknet_leaf_437_clk``, a free-running ``clk`` leaf 15 um away
+  with 3 loads, its RESET_B to ``reset_tree_3304_0_16_net`` (the register
+  file's ``rst_n``-only reset, 6 loads), and its SCE to ``net332``, the
+  bank's ``scan_en`` net, which had room for exactly one more load.
+- STATUS bit 6 comes from a spare ``mux2`` whose select is the read
+  multiplexer's STATUS select (``eco2_net119``, 6 loads). Its A0 takes the
+  multiplexer's old bit 6 (``eco2_net259``), which is 0 whenever STATUS is
+  selected, and its output goes to the D input of
+  ``u_ring.u_registers.read_data[6]``.
+- The flop joins chain 6 between ``u_ring.u_registers.counter[4].count_q[8]``,
+  the last flop of OVERRUNS' gate run, and ``u_sequencer.search_number[0]``,
+  the first of a free-running run, so no gate's run is split. The chain grows
+  from 1,475 to 1,476 flops, and the ``clk`` chains stay at 1,474 to 1,490
+  (1.09% apart).
+
+That is 13 spares, all from the bank: 4 ``mux2``, 6 ``o21ai``, 2 ``a21oi``
+and one ``sdfrbpq_1``. All drive short wires inside the register file and
+the bank, at most 220 um, so no spare ``buf_4`` was needed. The bank was
+chosen over clusters c71 and c72 beside the register file, because its
+``a21oi``, ``o21ai`` and ``mux2`` cells give NAND gates and inverters with
+one input left on its tie, and keep the 13 cells within 100 um of each other.
+``eco/wrap_connections.txt`` lists the 45 pin moves with the RTL signal of
+each used spare, and ``make eco3-list`` writes ``eco/spare_used.txt`` from it.
+
+The stage
+---------
+
+``make eco3`` runs ``flow/eco3.tcl`` on ``build/prach_detector_spares/6_final.odb``:
+
+1. The spares' dont_touch marks are lifted for the change and set again
+   after it.
+2. Every clock net of release 1.2 but the leaf that gains the flop becomes
+   special wiring (4,605 nets), as release 1.2 held release 1.1's.
+3. Pin access is checked before anything is connected. The router gives
+   access points for each kind of cell, so every listed pin's points are also
+   counted free of the held clock wires of Metal1 and Metal2 over its cell.
+   ``reports/eco3_pin_access.rpt`` lists every pin of the bank and of
+   clusters c58, c59, c71 and c72, and the stage stops on a listed pin
+   without a free point. Every listed pin had 36 to 141 points, all free.
+4. The list is applied, and the 41 nets whose pins change (13 new) lose
+   their wires. Ties whose loads all leave stay placed, unused.
+5. Incremental global routing and detailed routing follow, with no repair,
+   since no repair can add, size or move a cell here. The router ended with
+   0 violations and the antenna check found none, so no diode was hooked.
+6. The stage fails on any cell added, removed, resized, moved or turned.
+   ``scripts/splice_nets.py`` puts release 1.2's wiring back on the held
+   nets, and ``flow/spares_final.tcl`` reads the spliced layout back, checks
+   it and extracts it.
+
+The whole stage takes about four minutes on 8 threads.
+
+Rerouted nets
+-------------
+
+The 41 nets whose pins change are rerouted by construction: 13 new nets, 27
+existing signal nets (the spares' ties, the nets that gain a load and the
+two cells' old nets) and the gaining clock leaf. The router may also move
+neighbours where a new wire needs the track. We bound those by the same
+count again, since each new connection of a few tracks' length displaces
+at most about one neighbour (release 1.2 moved 351 neighbours for 3,823 new
+pins, under 0.1 a pin). The level's goal is therefore at most 82 rerouted
+nets in sign-off's count, and the project's wiring check holds existing
+signal nets to at most 68 (27 plus 41). The run rerouted 43 nets in
+sign-off's count, 2 of them neighbours.
+
+Sign-off and checks
+-------------------
+
+``signoff/prach_detector_eco3.toml`` signs the level off with the limits of
+the other levels, the updated kit, ``files.synth`` set to the patched
+netlist and the patched copy as its design. Its ``[frozen]`` table starts
+from release 1.2's final DEF and keeps ``base_layers``, ports, pins, pin
+order, outline, TopMetal1 and TopVia1, the clock tree and logic. Only three
+cells are excepted, each with its reason above it: the ERROR_WRAP flop, which
+gains a clock, a next state and a place on a chain, ``read_data[6]``, whose D
+moves to the STATUS bit 6 mux, and ``u_sequencer.search_number[0]``, whose
+scan input moves to the new flop. The twelve combinational spares need no
+entry, since ``frozen`` compares registers' next states, and ``equiv``
+proves the final netlist against the patched netlist. The level's own goals
+are no cell added, removed, resized or moved, and at most 82 rerouted nets.
+
+The project's checks on the level (``make eco3-checks``, ``make eco3-unit``
+and ``make eco3-gate-wrap``, all run by ``make signoff``), each seen to fail
+on a bad input:
+
+- release 1.2's layout checks with the kit-update cell count at 0 and 0,
+  the cover rule, and the macro places against release 1.2,
+- the spare check with ``eco/spare_used.txt``: free spares tied and
+  isolated as before, every used spare hooked, no hooked spare outside the
+  list (fails with the list left out and on ``tests/cases/eco3_used_*.sed``),
+- the floorplan check with the list, which counts the used flop as a design
+  flop with its SCE, chain, clock and reset checks (fails with the list left
+  out),
+- the scan flush through all eight chains, which counts the used flop
+  (fails with the list left out, 10,458 flops on the chains against 10,457),
+- release 1.2's wiring on every clock net but ``clknet_leaf_437_clk``, and
+  at most 68 rerouted existing signal nets (fails on
+  ``tests/cases/eco3_clock_rewired.sed`` and
+  ``tests/cases/eco3_signal_rerouted.sed``),
+- the four-state reset run through a whole search, which reads STATUS with
+  ERROR_WRAP known 0 after reset,
+- the register file's wrap bench and the wrap case on the final netlist
+  (each fails on the RTL or netlist broken by ``tests/cases/wrap_*.sed``).
+
+``make handoff`` adds ``make eco3-clock``, the insertion delays of the views'
+sessions against release 1.2's within 5 ps (fails on a log edited by
+``tests/cases/spares_insertion_moved.sed``), and ``make eco3-port-timing``,
+the port slacks of the flat view check against release 1.2's within 5 ps
+at each corner (fails on ``tests/cases/eco3_port_slack_moved.sed``).

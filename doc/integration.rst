@@ -544,6 +544,54 @@ patterns see them as constant. ``eco/spare_inventory.txt`` and
 ``eco/spare_hookup.txt`` are what a later metal-only change of the block
 starts from.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the error counter wrap flag ERROR_WRAP (STATUS bit 6, cleared
+by CONTROL bit 2, see the interface note) by a metal-only change on release
+1.2's final database (``prach_detector_eco3``, see the ECO note, Release 1.3
+metal-only change). Thirteen spares of the bank are hooked up, and every cell
+of release 1.2 keeps its master, orientation and place, fill too. For the chip
+it changes:
+
+- the GDS and the netlist of the block, in the metal and via layers alone.
+  The base layers are release 1.2's, which sign-off's ``frozen`` check holds
+  (``base_layers``),
+- the Liberty models, SPEF and SDC views, which come from
+  ``build/prach_detector_eco3/views/`` and replace release 1.2's set whole,
+- the register map (STATUS bit 6 and CONTROL bit 2), which the software
+  reads as the interface note gives,
+- chain 6, which grows from 1,475 to 1,476 flops. The design holds 10,458
+  scan flops, and the ``clk`` chains stay at 1,474 to 1,490 flops.
+
+The abstract (LEF) is the same file as release 1.2's. Pins, outline, macros,
+TopMetal1 straps and modes are unchanged. One more sink on a ``clk`` leaf and
+the two signal nets that the router moved beside the new wires move the
+insertion delays by at most 1 ps (``make eco3-clock``, within 5 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 2.645 ns (+0.001)
+     - 1.680 ns
+     - 1.134 ns (+0.001)
+   * - ``ring_clk``
+     - 0.792 ns (+0.001)
+     - 0.503 ns
+     - 0.343 ns
+
+The port slacks of the flat view check move by at most a few picoseconds
+against release 1.2's at each corner (``make eco3-port-timing``, within
+5 ps), so the port budgets and the Liberty arcs stand. The reference pins of
+the SDC views are chosen afresh, as in release 1.2. The free spares left for
+a later change are in ``eco/spare_inventory.txt`` and
+``eco/spare_hookup.txt``, and the used ones in ``eco/spare_used.txt``.
+
 Closes and views
 ----------------
 

@@ -271,3 +271,15 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.124
      - ``r25_release.rst``
+   * - R27
+     - a6107e7
+     - release 1.3: metal-only stage on release 1.2's database and the whole
+       sign-off of ``prach_detector_eco3`` with ``--record`` (SIGNOFF PASS,
+       30 checks)
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r27_metal_only.rst``

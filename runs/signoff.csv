@@ -43,6 +43,22 @@ prach_detector_eco2,setup_slack_ns,0.434509
 prach_detector_eco2,synth_cells,42716
 prach_detector_eco2,timed_endpoints,45558
 prach_detector_eco2,wire_length_um,5.08388e+06
+prach_detector_eco3,bench_latency_cycles,79836
+prach_detector_eco3,cell_area_um2,1.12429e+06
+prach_detector_eco3,core_area_um2,4.39975e+06
+prach_detector_eco3,die_area_um2,4.49301e+06
+prach_detector_eco3,eco_changed_cells,0
+prach_detector_eco3,eco_rerouted_nets,43
+prach_detector_eco3,excepted_endpoints,3072
+prach_detector_eco3,exceptions,12
+prach_detector_eco3,hold_slack_ns,0.099263
+prach_detector_eco3,max_delays_ns,48.51
+prach_detector_eco3,period_ns,8.51
+prach_detector_eco3,power_mw,45.91
+prach_detector_eco3,setup_slack_ns,0.435119
+prach_detector_eco3,synth_cells,42713
+prach_detector_eco3,timed_endpoints,45564
+prach_detector_eco3,wire_length_um,5.10521e+06
 prach_detector_spares,bench_latency_cycles,79836
 prach_detector_spares,cell_area_um2,1.12429e+06
 prach_detector_spares,core_area_um2,4.39975e+06

@@ -19,8 +19,8 @@ except = ["spare_*"]
 reason = "release 1.2 adds tied spare cells, their ties and the bank's clock cells (spare_*) by placement ECO on release 1.1; fill gives way to them"
 
 # ECO TARGET
-# 83 clusters of 24 cells (18 spares, 5 ties low and 1 tie high) and the bank
-# of 122 cells, and nothing else.
+# 81 clusters of 24 cells (18 spares, 5 ties low and 1 tie high) and the bank
+# of 105 cells (76 spares and 29 ties low), 2,049 cells and nothing else.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
