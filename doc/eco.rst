@@ -310,8 +310,10 @@ Patched sources
 ``build/prach_detector_eco3/source``, which ``eco/prach_detector_eco3.json``
 names. The RTL patch adds one flop to the register file with its next state
 and the STATUS read entry. ``make eco3-synth`` synthesizes the copy as
-release 1.1's was, only to give the netlist that equivalence compares the
-layout with. The layout is never synthesized again.
+release 1.1's was, with the five cells that the kit update drops barred, so
+that the netlist holds only cells of the updated kit. It serves only as the
+netlist that equivalence compares the layout with (42,713 standard cells
+against release 1.1's 42,716), and the layout is never synthesized again.
 
 The change
 ----------
@@ -444,3 +446,47 @@ sessions against release 1.2's within 5 ps (fails on a log edited by
 ``tests/cases/spares_insertion_moved.sed``), and ``make eco3-port-timing``,
 the port slacks of the flat view check against release 1.2's within 5 ps
 at each corner (fails on ``tests/cases/eco3_port_slack_moved.sed``).
+
+Results of release 1.3
+----------------------
+
+R27 (``runs/r27_metal_only.rst``) signed the level off with SIGNOFF PASS,
+and the project's checks passed. Against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - cells added, removed, resized or moved
+     - 2,049 added
+     - 0
+   * - rerouted nets (sign-off's count)
+     -
+     - 43 (at most 82), 29 existing signal nets in the wiring check
+   * - setup at slow, hold at fast
+     - +0.433 ns, +0.099 ns
+     - +0.435 ns, +0.099 ns
+   * - ``clk`` insertion at slow, typical and fast
+     - 2.644, 1.680, 1.133 ns
+     - 2.645, 1.680, 1.134 ns
+   * - port slacks of the flat view check
+     -
+     - within 2.0 ps at each corner
+   * - ``clk`` chains
+     - 1,474 to 1,490 flops
+     - 1,474 to 1,490 flops, chain 6 at 1,476
+   * - drivers' share of their limits at slow
+     - 80.7% and 73.1%
+     - 80.7% and 73.1%
+   * - static drop on VDD
+     - 0.057%
+     - 0.057%
+   * - power on the workload, typical
+     - 45.90 mW
+     - 45.91 mW
+   * - spares used and left
+     - 1,534 free
+     - 13 used (bank), 1,521 free
+

@@ -609,10 +609,15 @@ timing.
 Hooking a spare
 ~~~~~~~~~~~~~~~
 
-``make spares-list`` writes ``eco/spare_inventory.txt`` (every spare and tie
-with its group, cell and place) and ``eco/spare_hookup.txt``, which gives for
-each cluster and the bank the nearest nets that a metal-only change must use,
-with their loads, room under the fanout limit of 8 and hookup length:
+``make eco3-list`` writes ``eco/spare_inventory.txt`` (every spare and tie
+with its group, cell, place and, once used, its RTL signal, and for each group
+its free cells and its distance to the nearest logic cell) and
+``eco/spare_hookup.txt``, which ranks for each cluster and the bank the three
+nearest nets of each kind that a metal-only change must use, with their
+loads, room under the fanout limit of 8 and hookup length. Both come from the
+newest layout, release 1.3's, whose change used 13 spares of the bank
+(``eco/spare_used.txt``, and the ECO note). ``make spares-list`` writes
+release 1.2's own lists into its build folder. The kinds are:
 
 - free-running ``clk`` and ``ring_clk`` leaves, and gated leaves with the
   gate and the net on its GATE pin,
