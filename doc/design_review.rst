@@ -583,8 +583,9 @@ came from a review of release 1.2.
      - The bank's clock nets are typed SIGNAL, not CLOCK, and the README's
        open list did not say so.
      - low
-     - Listed as open. Retyping them in release 1.3 would make the stage
-       hold their wiring as clock nets and change nothing in the layers, but
-       the held-net rule and the wiring check would then treat the bank's
-       free leaves as clock nets of release 1.2. We kept release 1.2's types.
+     - Listed as open. Retyping them changes no layer, but it changes which
+       nets the stage holds and which the wiring check compares with release
+       1.2, where they are signal nets. Release 1.3 keeps release 1.2's
+       types, so the bank leaf that lost the flag's flop was rerouted as a
+       signal net.
      - README, open points
