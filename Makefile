@@ -87,7 +87,7 @@ signoff-spares: $(SPARES_RESULTS_DIR)/6_final.gds eco2-source
 	signoff run signoff/$(DESIGN_NAME)_spares.toml
 	$(MAKE) -k spares-checks
 
-signoff-eco3: $(ECO3_RESULTS_DIR)/6_final.gds eco3-source
+signoff-eco3: $(ECO3_RESULTS_DIR)/6_final.gds $(ECO3_RESULTS_DIR)/1_synth.v eco3-source
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml
 	$(MAKE) -k eco3-checks eco3-unit eco3-gate-wrap
 
