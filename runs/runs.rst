@@ -283,3 +283,26 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.124
      - ``r27_metal_only.rst``
+   * - R28
+     - d224ef9
+     - release 1.3: clean clone, ``make signoff`` on all five levels (SIGNOFF
+       PASS 30, 31, 31, 31 on the first four; the new level failed on the
+       missing patched netlist)
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r28_release.rst``
+   * - R29
+     - f4e01a3
+     - release 1.3: ``make signoff-eco3`` (SIGNOFF PASS 31), ``make
+       handoff`` and ``signoff run --release`` (PASS 31) in R28's clone
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r28_release.rst``
