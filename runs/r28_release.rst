@@ -82,7 +82,24 @@ are not matched on unstitched chains, so their ``tool:`` rows stay.
 R30
 ---
 
-A second clean clone at f4e01a3 runs ``make signoff`` over all five levels,
-to show the fix from an empty ``build/``. It started at 07:32, after R29, so
-that no two whole sign-offs overlap. Its result is recorded below when it
-ends.
+A second clean clone at f4e01a3, with an empty ``build/``, ran ``make
+signoff`` over all five levels in 8,947 s, started after R29 so that no two
+whole sign-offs overlapped. Every level gave SIGNOFF PASS and the project's
+checks passed after each:
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_spares: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_eco3: 31 passed; not applicable: rebuilt, levels, faults
+   Wiring check: PASS (wiring of the start held on every clock net, 29 signal nets rewired, 1 allowed)
+   SCAN PASS
+   RESET PASS
+   register_file_wrap_tb: PASS register_file_wrap_tb
+   BENCH PASS
+   make signoff rc=0 8947 s
+
+The four released levels' DEFs were equal byte for byte to release 1.2's,
+and the new level's to the one that R27 signed off.

@@ -306,3 +306,14 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.124
      - ``r28_release.rst``
+   * - R30
+     - f4e01a3
+     - release 1.3: second clean clone, ``make signoff`` on all five levels
+       (SIGNOFF PASS 30, 31, 31, 31, 31)
+     - +0.435
+     - 0
+     - +0.099
+     - none
+     - 0
+     - 1.124
+     - ``r28_release.rst``
