@@ -8,19 +8,25 @@ ECO2_SOURCE_DIR := $(ECO2_RESULTS_DIR)/source
 ECO2_PATCHES := eco/rtl.patch eco/bench.patch
 ECO2_JSON := eco/$(ECO2_DESIGN).json
 
-$(ECO2_SOURCE_DIR)/source.inputs: FORCE
-	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ $(ECO2_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv tests/reset/* tests/scan/*))
+# A patched copy: $(1) is its folder, $(2) the patches in order and $(3) the
+# test folders that go with the bench.
+define patched_source
+$(1)/source.inputs: FORCE
+	@mkdir -p $$(@D)
+	@scripts/stage_inputs.sh $$@ $(2) $$(sort $$(wildcard rtl/*.sv tb/*.sv model/*.sv $(addsuffix /*,$(3))))
 
-$(ECO2_SOURCE_DIR)/patched: $(ECO2_SOURCE_DIR)/source.inputs
-	rm -rf $(ECO2_SOURCE_DIR)/rtl $(ECO2_SOURCE_DIR)/tb $(ECO2_SOURCE_DIR)/model $(ECO2_SOURCE_DIR)/tests $@
-	mkdir -p $(ECO2_SOURCE_DIR)/tests
-	cp -r rtl tb model $(ECO2_SOURCE_DIR)/
-	cp -r tests/reset tests/scan $(ECO2_SOURCE_DIR)/tests/
-	for patch in $(ECO2_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO2_SOURCE_DIR) < $$patch || exit 1; \
+$(1)/patched: $(1)/source.inputs
+	rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/tests $$@
+	mkdir -p $(1)/tests
+	cp -r rtl tb model $(1)/
+	cp -r $(3) $(1)/tests/
+	for patch in $(2); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(1) < $$$$patch || exit 1; \
 	done
-	touch $@
+	touch $$@
+endef
+
+$(eval $(call patched_source,$(ECO2_SOURCE_DIR),$(ECO2_PATCHES),tests/reset tests/scan))
 
 .PHONY: eco2-source eco2-sim
 eco2-source: $(ECO2_SOURCE_DIR)/patched

@@ -8,19 +8,7 @@ ECO3_SOURCE_DIR := $(ECO3_RESULTS_DIR)/source
 ECO3_PATCHES := $(ECO2_PATCHES) eco/rtl_wrap.patch eco/bench_wrap.patch
 ECO3_JSON := eco/$(ECO3_DESIGN).json
 
-$(ECO3_SOURCE_DIR)/source.inputs: FORCE
-	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ $(ECO3_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv tests/reset/* tests/scan/* tests/unit/*))
-
-$(ECO3_SOURCE_DIR)/patched: $(ECO3_SOURCE_DIR)/source.inputs
-	rm -rf $(ECO3_SOURCE_DIR)/rtl $(ECO3_SOURCE_DIR)/tb $(ECO3_SOURCE_DIR)/model $(ECO3_SOURCE_DIR)/tests $@
-	mkdir -p $(ECO3_SOURCE_DIR)/tests
-	cp -r rtl tb model $(ECO3_SOURCE_DIR)/
-	cp -r tests/reset tests/scan tests/unit $(ECO3_SOURCE_DIR)/tests/
-	for patch in $(ECO3_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO3_SOURCE_DIR) < $$patch || exit 1; \
-	done
-	touch $@
+$(eval $(call patched_source,$(ECO3_SOURCE_DIR),$(ECO3_PATCHES),tests/reset tests/scan tests/unit))
 
 .PHONY: eco3-source eco3-sim
 eco3-source: $(ECO3_SOURCE_DIR)/patched
