@@ -53,6 +53,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/spares.mk
 include flow/eco3.mk
+include flow/lp.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v

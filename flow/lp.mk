@@ -1,0 +1,78 @@
+# RELEASE 2.0 LOW-POWER DERIVATIVE
+# prach_detector_lp is a new implementation of release 1.3's function, from
+# RTL, on the updated kit: release 1.3's patched RTL with one patch more, in
+# a copy of its own. The first close's stages build it in a folder of their
+# own, and the spare stage of release 1.2 adds the spares to its routed
+# database. eco/prach_detector_lp.json names the patched copy.
+LP_DESIGN := $(DESIGN_NAME)_lp
+LP_RESULTS_DIR := build/$(LP_DESIGN)
+LP_LAYOUT_DIR := $(LP_RESULTS_DIR)/layout
+LP_SOURCE_DIR := $(LP_RESULTS_DIR)/source
+LP_PATCHES := $(ECO3_PATCHES) eco/rtl_lp.patch
+LP_JSON := eco/$(LP_DESIGN).json
+LP_TEST_DIRS := tests/reset tests/scan tests/unit tests/unit_lp
+
+$(eval $(call patched_source,$(LP_SOURCE_DIR),$(LP_PATCHES),$(LP_TEST_DIRS)))
+
+.PHONY: lp-source lp-sim
+lp-source: $(LP_SOURCE_DIR)/patched
+
+# Every run of the locked bench on the derivative's RTL.
+lp-sim: $(LP_SOURCE_DIR)/patched
+	$(MAKE) sim DESIGN_JSON=$(LP_JSON) RESULTS_DIR=$(LP_LAYOUT_DIR)
+
+# UPDATED PLATFORM
+# The kit's platform with the kit update's cell Liberty, cell LEF, RC values
+# and extraction rules in place of its own, as links beside the build, so
+# that the first close's rules serve from synthesis on.
+LP_PLATFORM_DIR := $(LP_RESULTS_DIR)/platform
+KIT_PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(LP_PLATFORM_DIR)/linked: $(KIT_UPDATE_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)/lef $(@D)/lib
+	for entry in $(KIT_PLATFORM_DIR)/*; do \
+	  case $$(basename $$entry) in lef|lib) ;; *) ln -s $$entry $(@D)/ ;; esac; \
+	done
+	for entry in $(KIT_PLATFORM_DIR)/lef/* $(KIT_PLATFORM_DIR)/lib/*; do \
+	  kind=$$(basename $$(dirname $$entry)); \
+	  ln -s $$entry $(@D)/$$kind/; \
+	done
+	for file in setRC.tcl rcx_patterns.rules IHP_rcx_patterns.rules lef/sg13g2_stdcell.lef lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/sg13g2_stdcell_fast_1p32V_m40C.lib; do \
+	  ln -sfn $(abspath $(KIT_UPDATE_DIR))/$$file $(@D)/$$file; \
+	done
+	touch $@
+
+.PHONY: lp-platform
+lp-platform: $(LP_PLATFORM_DIR)/linked
+
+# LAYOUT STAGES
+# The first close's stages, run by a make of their own on the derivative's
+# copy and the updated platform. LP_LAYOUT_VARS holds what the derivative
+# sets apart from the first close.
+LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_DIAMETER=50
+LP_VARS = DESIGN_JSON=$(LP_JSON) RESULTS_DIR=$(LP_LAYOUT_DIR) PLATFORM_DIR=$(LP_PLATFORM_DIR) $(LP_LAYOUT_VARS)
+LP_STAGES := 1_synth.v 2_floorplan.odb 3_place.odb 4_1_cts.odb 4_cts.odb 5_route.odb 5_1_close.odb 6_final.odb
+
+ifneq ($(RESULTS_DIR),$(LP_LAYOUT_DIR))
+
+$(addprefix $(LP_LAYOUT_DIR)/,$(LP_STAGES)): $(LP_SOURCE_DIR)/patched $(LP_PLATFORM_DIR)/linked FORCE
+	$(MAKE) --no-print-directory $@ $(LP_VARS)
+
+.PHONY: lp-synth lp-place lp-cts lp-route lp-layout lp-ci-flow lp-early
+lp-synth: $(LP_LAYOUT_DIR)/1_synth.v
+lp-place: $(LP_LAYOUT_DIR)/3_place.odb
+lp-cts: $(LP_LAYOUT_DIR)/4_cts.odb
+lp-route: $(LP_LAYOUT_DIR)/5_route.odb
+lp-layout: $(LP_LAYOUT_DIR)/6_final.odb
+
+# The derivative's flow through global placement, with the floorplan check
+# and the equivalence of its placed netlist, as CI runs the first close's.
+lp-ci-flow: $(LP_SOURCE_DIR)/patched $(LP_PLATFORM_DIR)/linked
+	$(MAKE) --no-print-directory ci-flow $(LP_VARS)
+
+lp-early: $(LP_LAYOUT_DIR)/3_place.odb $(KIT_UPDATE_FILES)
+	signoff run signoff/$(LP_DESIGN).toml --early $(LP_LAYOUT_DIR)/3_place.def --out $(LP_RESULTS_DIR)/signoff_early
+
+endif
