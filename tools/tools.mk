@@ -274,3 +274,31 @@ eco3-gate-wrap: eco3-source
 	  && grep -qx "BENCH PASS" $(ECO3_GATE_LOG) && ! grep -q "BENCH FAIL" $(ECO3_GATE_LOG) \
 	  || { grep "^ERROR" $(ECO3_GATE_LOG) | head -5; echo "eco3-gate-wrap: failed, see $(ECO3_GATE_LOG)"; exit 1; }
 	@grep "^runs\|BENCH" $(ECO3_GATE_LOG)
+
+# RELEASE 2.0 BUFFER BENCH
+# The derivative's buffer, wrappers and clock gate with the kit's models, on
+# the derivative's source or on a copy with one tests/cases/lp_*.patch more,
+# on which the bench must fail.
+LP_UNIT_RUN = $(SIM) sim +define+FUNCTIONAL $(SIM_MODELS) $(addprefix $(1)/rtl/,clock_gate.sv sram_512x64.sv sample_buffer.sv) \
+  tests/unit_lp/sample_buffer_lp_tb.sv --top sample_buffer_lp_tb --seed 1 --timescale 1ns/1ps > $(2) 2>&1
+LP_UNIT_LOG = $(LP_RESULTS_DIR)/logs/unit/sample_buffer_lp_tb.log
+LP_UNIT_CASES := $(sort $(wildcard tests/cases/lp_*.patch))
+
+.PHONY: lp-unit lp-unit-cases
+lp-unit: lp-source
+	@mkdir -p $(dir $(LP_UNIT_LOG))
+	@$(call LP_UNIT_RUN,$(LP_SOURCE_DIR),$(LP_UNIT_LOG)) && grep -q "^PASS" $(LP_UNIT_LOG) \
+	  || { echo "sample_buffer_lp_tb: failed, see $(LP_UNIT_LOG)"; grep -m3 "^ERROR\|^FATAL" $(LP_UNIT_LOG); exit 1; }
+	@echo "sample_buffer_lp_tb: $$(grep -m1 '^PASS' $(LP_UNIT_LOG))"
+
+lp-unit-cases: lp-source
+	@for case in $(LP_UNIT_CASES); do \
+	  copy=$(LP_RESULTS_DIR)/cases/$$(basename $$case .patch); \
+	  log=$$copy/sample_buffer_lp_tb.log; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(LP_SOURCE_DIR)/rtl $$copy/ \
+	    && patch -p1 -s --no-backup-if-mismatch -d $$copy < $$case || exit 1; \
+	  if $(call LP_UNIT_RUN,$$copy,$$log) || grep -q "^PASS" $$log || ! grep -q "FAIL sample_buffer_lp_tb" $$log; then \
+	    echo "$$case: the bench did not fail on its checks, see $$log"; exit 1; \
+	  fi; \
+	  echo "$$case: failed as it must: $$(grep -m1 '^ERROR' $$log)"; \
+	done
