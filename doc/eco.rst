@@ -402,6 +402,26 @@ nets in sign-off's count, and the project's wiring check holds existing
 signal nets to at most 68 (27 plus 41). The run rerouted 43 nets in
 sign-off's count, 2 of them neighbours.
 
+.. figure:: eco3.png
+   :width: 640
+
+   The change as ``make eco3-picture`` draws it from the level's final DEF,
+   over a window of 283 by 245 um that holds the 15 cells of the connection
+   list (the 13 used spares, ``read_data[6]`` and ``search_number[0]``) and
+   every pin of the 30 nets that the list moves pins onto, with 15 um
+   around them. These 30 nets are the 13 new nets and 17 existing ones (16
+   signal nets and the clock leaf ``clknet_leaf_437_clk``), drawn with all
+   their wiring. Grey marks release 1.2 wiring that the change removed, on 11
+   of the 17 existing nets. The picture leaves out the 11 nets that only
+   lose pins, which are the ten tie nets of the bank whose loads moved and
+   the bank's clock net ``spare_bank_g1_clk2``, which lost the flag's flop.
+   It also leaves out the 2 neighbours that the router moved. The 30 nets
+   and these 11 are the 41 nets whose pins change (13 new, 27 existing
+   signal nets and the clock leaf), and with the 2 neighbours they are
+   sign-off's 43 rerouted nets. Note that the title's "nets 30 (13 new, 17
+   existing)" counts only the nets that gain a pin, so it is not the count
+   of changed nets, and its 17 existing nets include the clock leaf.
+
 Sign-off and checks
 -------------------
 
