@@ -5,6 +5,16 @@ This note gives what is seen at the ports and registers of ``prach_detector``,
 fully enough to verify the block from its pins. The search arithmetic behind
 the results is in the specification.
 
+The low-power derivative of release 2.0, ``prach_detector_lp``, changes
+nothing in this note. Its ports, pins, registers, record formats and every
+outcome below are release 1.3's, and a search gives the same records in the
+same order. Only the cycles of some searches differ. At an odd WINDOW_LENGTH
+each pass takes one group of 257 block reads more, and a pass-1 detection at
+hypothesis 0 or 255 takes one gain group more, so such a search's records
+leave later. The longest search takes as long as in release 1.3, since a
+full-length pass has 128 groups in both and no detection takes more than two
+gain groups.
+
 Sample port
 -----------
 

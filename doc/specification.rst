@@ -212,8 +212,8 @@ Noise floor
   A wrap needs a mean stored energy above 2^22 / L (32,768 at L = 128). The
   transform bounds it lower for any input: the 16 outputs of a segment carry
   16 times its input energy, at most 16 x 16 x 2 x 512^2 = 2^27, so the mean
-  of |X| over the signatures is at most 2,896, the magnitude at most 1.118
-  |X|, and the mean stored energy at most 8 x 1.118 x 2,896 = 25,905. S
+  of \|X\| over the signatures is at most 2,896, the magnitude at most 1.118
+  \|X\|, and the mean stored energy at most 8 x 1.118 x 2,896 = 25,905. S
   therefore stays below 2^27 at every L, and the wrap cannot be reached from
   the ports. F fits 16 bits for every window length.
 
@@ -572,3 +572,137 @@ into ``eco/`` as patches.
      - 10.08 um, 11.34 um
 
 Floorplan, grid and clock tree are described in ``doc/floorplan.rst``.
+
+Release 2.0 low-power derivative
+--------------------------------
+
+Release 2.0 adds the level ``prach_detector_lp``, which has release 1.3's
+function, pin for pin, at ``LANES`` = 2. Its RTL is release 1.3's patched
+RTL with ``eco/rtl_lp.patch`` applied to a copy. It draws less power at the
+same clock, kit and targets, mainly because a search reads only the phase
+that its lanes use. The rest of this document holds for it except where
+this section says otherwise.
+
+Buffer map
+  Macros 0 to 3 hold phase 0 and macros 4 to 7 phase 1, 16 bits a chip and
+  four chips a word. Phase p of chip c lies in macro 4p + ((c >> 2) mod 4) at
+  address c >> 4, in bits 16 (c mod 4) + 15 down to 16 (c mod 4). Antenna a
+  takes bits 8a + 7 down to 8a of the chip's 16 bits. A block of one phase is
+  one address in four macros.
+
+Buses
+  The capture word and the 512-bit read and write buses keep release 1.3's
+  layout, with antenna a, phase p of chip i of a block at bits
+  32i + 16a + 8p + 7 down to 32i + 16a + 8p. The map between the buses and
+  the macros is wiring only. A block read carries ``rd_half``, whose bit p
+  enables the four macros of phase p. The read registers of a phase that is
+  not read hold their last data, so that part of ``rd_data`` is stale and no
+  lane selects it.
+
+Capture writes
+  Capture writes at every pair, in the cycle after the odd chip arrives, as
+  in release 1.3. For the pair of even chip c, both phases are written in
+  that one cycle, to macros (c >> 2) mod 4 and 4 + ((c >> 2) mod 4) at
+  address c >> 4. Bit 1 of c selects the 32-bit half of the word through
+  ``A_BM``, and the other half is left as it is. A window is therefore ready
+  on the pair that holds chip W + 4222, and capture still stalls the buffer
+  for one cycle a pair. Writing only whole words would make a window wait up
+  to two chips longer, and a source that pauses after the window would leave
+  it waiting (design review V1).
+
+Lane groups
+  A group has one phase p and a lead delay d. Lane l takes hypothesis
+  2(d + l) + p, the lead hypothesis plus 2l, and shifts its phase's chips by
+  (W + d) mod 16 + l, which lies in 0 to 16. The group reads blocks B to
+  B + 256, B = floor((W + d) / 16) mod 512, from the four macros of phase p.
+  A pass runs the groups (d, 0) and (d, 1) in turn for d = 0, 2, 4 and so on,
+  up to the group after which the next lead hypothesis is 2L or more. Lanes
+  at hypotheses of 2L and above are idle. A pass has 2 ceil(L / 2) groups,
+  as many as release 1.3 for even L and one more for odd L. The energy map
+  keeps its split by h mod 2, which the peak search's neighbour reads rely
+  on (design review V3), and a group's lanes write one map macro a word at a
+  time.
+
+Gain groups
+  The neighbours h - 1 and h + 1 are consecutive delays on the other phase.
+  They form the first gain group, led by h - 1, and h follows alone in the
+  second. At h = 0 the groups are {0} and then {1}, and at h = 255 {254} and
+  then {255}, one lane each, which is one group more than release 1.3.
+
+Cancellation
+  Cancellation reads and writes whole blocks of both phases. Its first read,
+  which only loads the code generator, has ``rd_half`` 0 and enables no
+  macro. Its tag still returns three cycles after the grant.
+
+SRAM wrapper
+  ``sram_512x64`` takes a reset and ``req_half``, whose bits drive the upper
+  and lower 32 bits of ``A_BM``. The registered enable and both read flags
+  stay on the free-running clock and are cleared by reset, so ``A_MEN`` is 0
+  from reset and falls in the cycle after the last access (design review
+  U1). The write flag, address, data and half registers share one clock
+  gate, enabled by a request or by the registered enable, so they take the
+  inputs of the first idle cycle and then hold. Request timing and the read
+  register at the macro are release 1.3's. The energy map writes whole words.
+
+Lane input register
+  Each lane's 256-bit input register loads only in a cycle in which a search
+  or gain-group read returns (user 0 in the tag), through its own clock gate,
+  instead of every cycle.
+
+The step table of Search sequence holds, with a pass taking
+2 ceil(L / 2) x 257 + 100 cycles for odd L. At even L a pass has release
+1.3's number of groups, and a detection at h = 0 or 255 stays within its
+step's two gain groups. The figures below are from the locked bench's ready
+and floors runs on the derivative's RTL, and from its workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+     - derivative
+     - release 1.3
+   * - ``ready``
+     - full-length search, cycles to the two end records (budgets 37,217
+       and 74,409)
+     - 37,121 and 74,213
+     - 37,121 and 74,213
+   * - ``floors``
+     - search at L = 1 with four detections in each pass, cycles
+     - 5,707
+     - 4,191
+   * - ``floors``
+     - search at L = 65 with four detections in each pass, cycles
+     - 42,699
+     - 42,203
+   * - ``workload``
+     - ``latency_cycles``
+     - 79,836
+     - 79,836
+   * - ``workload``
+     - reads of each buffer macro in one search
+     - 34,952
+     - 68,880
+
+The workload's searches run at L = 128 with four detections in pass 1. Two
+passes read each buffer macro 32,896 times, and each pass-1 detection adds
+one gain group and 257 cancellation reads.
+
+What stays from release 1.3:
+
+- ports, pins, registers and record formats, FLOOR_1, FLOOR_2 and
+  ERROR_WRAP included, and the records that a search gives
+- the search arithmetic, the energy map and the peak search
+- the step table, the latency bound and ``LANES`` = 2
+- this document's figures for release 1.3's levels
+
+``LANES`` = 3 is not supported. The lanes of a group would span three
+delays, so the shift would reach 17, one chip past the two blocks that a
+lane holds.
+
+The locked bench runs unchanged on the derivative's RTL, with release 1.3's
+runs. The unit bench ``tests/unit_lp/sample_buffer_lp_tb.sv`` (``make
+lp-unit``) checks the map with a write and read of each chip of a word, the
+macro enables of each phase and ``A_MEN`` in, after and between accesses.
+``make lp-unit-cases`` runs it on two broken copies (two slots of the map
+swapped, the enable without reset) and expects it to fail on both.
