@@ -54,6 +54,7 @@ include flow/eco2.mk
 include flow/spares.mk
 include flow/eco3.mk
 include flow/lp.mk
+include flow/power.mk
 
 # STAGES
 synth: $(RESULTS_DIR)/1_synth.v

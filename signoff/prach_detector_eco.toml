@@ -1,10 +1,18 @@
-include = "signoff/prach_detector_eco.limits.toml"
+include = ["signoff/prach_detector_eco.limits.toml", "signoff/power/prach_detector_eco.toml"]
 design = "design.json"
 
 [files]
 synth = "build/prach_detector/1_synth.v"
 def = "build/prach_detector_eco/6_final.def"
 gds = "build/prach_detector_eco/6_final.gds"
+
+# POWER
+# Two whole slot periods of the workload (10,240 chips) that hold searches 0
+# and 1 whole and none of search 2 (doc/integration.rst, Power). The
+# generated part adds the SRAM accesses that sign-off's figure leaves out.
+[power]
+from_ns = 896000
+to_ns = 3562557.44
 
 # ECO
 # The ECO may resize cells and add buffers on the signed-off database, and

@@ -1,10 +1,18 @@
-include = "signoff/prach_detector_spares.limits.toml"
+include = ["signoff/prach_detector_spares.limits.toml", "signoff/power/prach_detector_spares.toml"]
 design = "eco/prach_detector_eco2.json"
 
 [files]
 synth = "build/prach_detector_eco2/1_synth.v"
 def = "build/prach_detector_spares/6_final.def"
 gds = "build/prach_detector_spares/6_final.gds"
+
+# POWER
+# Two whole slot periods of the workload (10,240 chips) that hold searches 0
+# and 1 whole and none of search 2 (doc/integration.rst, Power). The
+# generated part adds the SRAM accesses that sign-off's figure leaves out.
+[power]
+from_ns = 896000
+to_ns = 3562557.44
 
 # SPARE CELLS
 # Release 1.2 places spare clusters and a spare register bank into release
