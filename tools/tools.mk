@@ -302,3 +302,16 @@ lp-unit-cases: lp-source
 	  fi; \
 	  echo "$$case: failed as it must: $$(grep -m1 '^ERROR' $$log)"; \
 	done
+
+# SRAM ACCESS COUNT
+# The workload run of a level's bench on its RTL, with the access monitor
+# bound to every SRAM macro over the level's power window. It passes on its
+# exit code and BENCH PASS.
+power-count-%:
+	@mkdir -p $(POWER_DIR)/$*
+	$(SIM) sim +define+FUNCTIONAL $(SIM_MODELS) $(call POWER_FILES,$(POWER_JSON_$*)) tests/power/sram_access_monitor.sv \
+	  --top prach_detector_tb --timescale 1ns/1ps --seed 1 +test=workload +period_ns=$(BENCH_PERIOD) \
+	  $$(python3 scripts/sram_access.py --config signoff/$*.toml --plusargs) > $(POWER_DIR)/$*/sram_access.log 2>&1 \
+	  && grep -qx "BENCH PASS" $(POWER_DIR)/$*/sram_access.log \
+	  || { tail -5 $(POWER_DIR)/$*/sram_access.log; echo "power-count-$*: failed, see $(POWER_DIR)/$*/sram_access.log"; exit 1; }
+	@grep -c "^SRAM_ACCESS" $(POWER_DIR)/$*/sram_access.log | sed "s/^/SRAM macros counted: /"
