@@ -405,7 +405,7 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
 diff -ruN a/rtl/sram_512x64.sv b/rtl/sram_512x64.sv
 --- a/rtl/sram_512x64.sv
 +++ b/rtl/sram_512x64.sv
-@@ -1,35 +1,59 @@
+@@ -1,35 +1,68 @@
  // Single-port 512x64 SRAM with its request and read data registered at the macro.
  module sram_512x64 (
    input  logic        clk,
@@ -446,19 +446,29 @@ diff -ruN a/rtl/sram_512x64.sv b/rtl/sram_512x64.sv
 -  logic        read_q;
 -  logic [63:0] macro_dout;
 +  logic [1:0]  half_q;
- 
--  always_ff @(posedge clk) begin
--    men_q  <= req_men;
++
 +  clock_gate u_request_gate (
 +    .clk         (clk),
 +    .enable      (req_men | men_q),
 +    .test_enable (scan_en),
 +    .gated_clk   (request_clk)
 +  );
+ 
+-  always_ff @(posedge clk) begin
+-    men_q  <= req_men;
+-    wen_q  <= req_wen;
+-    ren_q  <= req_ren;
++  // The write flag resets too, so that no macro sees a write flag it cannot
++  // take before its first access.
++  always_ff @(posedge request_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      wen_q <= 1'b0;
++    end else begin
++      wen_q <= req_wen;
++    end
++  end
 +
 +  always_ff @(posedge request_clk) begin
-     wen_q  <= req_wen;
--    ren_q  <= req_ren;
      addr_q <= req_addr;
      din_q  <= req_din;
 +    half_q <= req_half;
@@ -472,7 +482,7 @@ diff -ruN a/rtl/sram_512x64.sv b/rtl/sram_512x64.sv
    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
      .A_CLK       (clk),
      .A_MEN       (men_q & ~scan_en),
-@@ -39,7 +63,7 @@
+@@ -39,7 +72,7 @@
      .A_DIN       (din_q),
      .A_DLY       (1'b1),
      .A_DOUT      (macro_dout),
@@ -481,7 +491,7 @@ diff -ruN a/rtl/sram_512x64.sv b/rtl/sram_512x64.sv
      .A_BIST_CLK  (1'b0),
      .A_BIST_EN   (1'b0),
      .A_BIST_MEN  (1'b0),
-@@ -51,10 +75,15 @@
+@@ -51,10 +84,15 @@
    );
  
    // READ DATA REGISTER
