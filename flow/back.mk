@@ -17,21 +17,27 @@ define back_stage
 endef
 
 # CLOCK TREE
+# A level may set the tree's buffers and the leaf clusters' diameter.
+export CTS_BUF_LIST CTS_CLUSTER_DIAMETER
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(PRE_CTS_TCL)
 
 $(RESULTS_DIR)/4_1_cts.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ $(CTS_INPUTS) -- "$(PNR_VERSION)"
+	@scripts/stage_inputs.sh $@ $(CTS_INPUTS) -- "$(PNR_VERSION)" $(if $(CTS_BUF_LIST),"tree $(CTS_BUF_LIST) $(CTS_CLUSTER_DIAMETER)")
 
 $(RESULTS_DIR)/4_1_cts.odb $(RESULTS_DIR)/4_1_cts.def &: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/4_1_cts.inputs
 	$(call back_stage,flow/cts.tcl,4_1_cts)
 
 # TIMING REPAIR
+# A level may give short scan links off the SRAM request nets a buffer of
+# their own before hold repair (flow/hold.tcl).
+export HOLD_SCAN_LINKS
+HOLD_RECORD = $(if $(HOLD_SCAN_LINKS),"hold scan links $(HOLD_SCAN_LINKS)")
 REPAIR_INPUTS := $(FLOW_COMMON) flow/repair.tcl flow/modes.tcl flow/hold.tcl $(PRE_REPAIR_TCL)
 
 $(RESULTS_DIR)/4_cts.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ $(REPAIR_INPUTS) -- "$(PNR_VERSION)"
+	@scripts/stage_inputs.sh $@ $(REPAIR_INPUTS) -- "$(PNR_VERSION)" $(HOLD_RECORD)
 
 $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/4_cts.v &: $(RESULTS_DIR)/4_1_cts.odb $(RESULTS_DIR)/4_cts.inputs
 	$(call back_stage,flow/repair.tcl,4_cts)
@@ -42,18 +48,20 @@ ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl flow/modes.tcl flow/hold.tcl $(PRE
 $(RESULTS_DIR)/5_route.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
 	@scripts/stage_inputs.sh $@ $(ROUTE_INPUTS) -- "$(PNR_VERSION)" \
-	  "layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)"
+	  "layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)" $(HOLD_RECORD)
 
 $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &: $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/5_route.inputs
 	$(call back_stage,flow/route.tcl,5_route)
 	@grep -h "GRT-9011\|GRT-0018\|DRT-0199\|ANT-0002" $(LOG_DIR)/5_route.log | tail -5
 
 # CLOSURE ON THE ROUTES
+# A level may size down cells with setup slack on the routes.
+export POWER_RECOVERY
 CLOSE_INPUTS := $(FLOW_COMMON) flow/close.tcl flow/modes.tcl flow/hold.tcl $(PRE_CLOSE_TCL)
 
 $(RESULTS_DIR)/5_1_close.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ $(CLOSE_INPUTS) -- "$(PNR_VERSION)"
+	@scripts/stage_inputs.sh $@ $(CLOSE_INPUTS) -- "$(PNR_VERSION)" $(if $(POWER_RECOVERY),"recovery $(POWER_RECOVERY)") $(HOLD_RECORD)
 
 $(RESULTS_DIR)/5_1_close.odb $(RESULTS_DIR)/5_1_close.def $(RESULTS_DIR)/5_1_close.v &: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_1_close.inputs
 	$(call back_stage,flow/close.tcl,5_1_close)

@@ -64,6 +64,12 @@ read_signoff_parasitics
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin 0.05
+# A level that asks for it gives cells with setup slack a smaller size,
+# keeping a setup margin for sign-off's extraction, before hold is repaired
+# at fast.
+if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) ne ""} {
+  repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin 0.3
+}
 set hold_margin 0.05
 source [file join [file dirname [info script]] hold.tcl]
 detailed_placement

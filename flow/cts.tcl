@@ -79,9 +79,16 @@ puts "SRAM clock pins: [llength $sram_clock_pins] taken off the tree"
 # cancellation left one register pin at 165 ps of slew at typical, against
 # the limit of 150.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cluster_diameter 50
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+  set clock_buffers $::env(CTS_BUF_LIST)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  set cluster_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -apply_ndr none
+  -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
 report_cts
 
 # SMALL TREES

@@ -4,10 +4,15 @@
 # reads the updated kit, as release 1.1 does.
 SPARES_DESIGN := $(DESIGN_NAME)_spares
 SPARES_RESULTS_DIR := build/$(SPARES_DESIGN)
-SPARES_START_DEF := $(ECO2_RESULTS_DIR)/6_final.def
+SPARES_START_DIR := $(ECO2_RESULTS_DIR)
+SPARES_START_DEF := $(SPARES_START_DIR)/6_final.def
+SPARES_TEST_DIR := $(ECO2_SOURCE_DIR)/tests
+# Release 1.2 left the bank's clock nets typed SIGNAL. Later levels type them
+# CLOCK.
+SPARE_BANK_CLOCK := SIGNAL
 SPARES_LEFS := $(TECH_LEF) $(KIT_UPDATE_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
-ifneq ($(RESULTS_DIR),$(ECO2_RESULTS_DIR))
+ifneq ($(RESULTS_DIR),$(SPARES_START_DIR))
 
 # COVERING
 # Cluster targets over the free area of release 1.1, at a pitch of 200 um,
@@ -30,20 +35,20 @@ $(SPARE_CLUSTERS): $(SPARES_RESULTS_DIR)/clusters.inputs
 # THE SPARE STAGE
 SPARES_ENV = SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" PLATFORM_DIR=$(KIT_UPDATE_DIR) \
   RESULTS_DIR=$(SPARES_RESULTS_DIR) REPORTS_DIR=$(SPARES_RESULTS_DIR)/reports LOG_DIR=$(SPARES_RESULTS_DIR)/logs \
-  SPARES_START_ODB=$(ECO2_RESULTS_DIR)/6_final.odb SPARE_CLUSTERS=$(SPARE_CLUSTERS)
+  SPARES_START_ODB=$(SPARES_START_DIR)/6_final.odb SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_BANK_CLOCK=$(SPARE_BANK_CLOCK)
 
 SPARES_INPUTS := flow/spares.tcl flow/spares_final.tcl flow/setup.tcl flow/modes.tcl scripts/splice_nets.py \
                  $(CONSTRAINT_FILES) $(PRE_CLOSE_TCL) $(PRE_SPARES_TCL) $(PRE_SPARES_FINAL_TCL) $(KIT_UPDATE_FILES) $(FLOW_LIB_FILES)
 
 $(SPARES_RESULTS_DIR)/spares.inputs: $(KIT_UPDATE_FILES) $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ $(SPARES_INPUTS) -- "$(PNR_VERSION)"
+	@scripts/stage_inputs.sh $@ $(SPARES_INPUTS) -- "$(PNR_VERSION)" $(if $(filter-out SIGNAL,$(SPARE_BANK_CLOCK)),"bank clock $(SPARE_BANK_CLOCK)")
 
 # Placement and routing with release 1.1's clock nets held, then their
 # original wiring spliced back, and the layout read back for the checks and
 # the database.
 $(SPARES_RESULTS_DIR)/6_final.odb $(SPARES_RESULTS_DIR)/6_final.def $(SPARES_RESULTS_DIR)/6_final.v &: \
-    $(ECO2_RESULTS_DIR)/6_final.odb $(SPARES_START_DEF) $(SPARE_CLUSTERS) $(SPARES_RESULTS_DIR)/spares.inputs
+    $(SPARES_START_DIR)/6_final.odb $(SPARES_START_DEF) $(SPARE_CLUSTERS) $(SPARES_RESULTS_DIR)/spares.inputs
 	@mkdir -p $(SPARES_RESULTS_DIR)/logs $(SPARES_RESULTS_DIR)/reports
 	@rm -f $(addprefix $(SPARES_RESULTS_DIR)/,6_1_spares.def held_nets.txt 6_final.odb 6_final.def 6_final.v)
 	$(SPARES_ENV) $(PNR) flow/spares.tcl > $(SPARES_RESULTS_DIR)/logs/6_1_spares.log 2>&1 \
@@ -99,7 +104,7 @@ SPARES_CHECK_DEF ?= $(SPARES_RESULTS_DIR)/6_final.def
 
 .PHONY: spares-checks spares-cover spares-structure spares-floorplan spares-wiring $(SPARES_LAYOUT_CHECKS)
 spares-checks: $(SPARES_LAYOUT_CHECKS) spares-cover spares-structure spares-floorplan spares-wiring
-	$(MAKE) scan-flush four-state-reset NETLIST_CHECK_DIR=$(SPARES_RESULTS_DIR) NETLIST_TEST_DIR=$(ECO2_SOURCE_DIR)/tests
+	$(MAKE) scan-flush four-state-reset NETLIST_CHECK_DIR=$(SPARES_RESULTS_DIR) NETLIST_TEST_DIR=$(SPARES_TEST_DIR)
 
 # tests/cases/spares_cluster_removed.sed makes a layout that this must fail.
 spares-cover: $(SPARES_CHECK_DEF)

@@ -162,6 +162,7 @@ close $csv
 # Ties are counted from the inputs that they must hold, at most 8 a tie, as
 # the kit's fanout limit binds tie nets too.
 set groups {}
+set bank_clock_nets {}
 foreach target $targets {
   lassign $target name kind x y
   set insts {}
@@ -180,14 +181,17 @@ foreach target $targets {
       set gate [$block findInst ${prefix}g${group}_gate]
       set root [$block findInst ${prefix}g${group}_root]
       set gclk [new_net ${prefix}g${group}_gclk]
+      lappend bank_clock_nets $gclk
       [$gate findITerm GCLK] connect $gclk
       [$root findITerm A] connect $gclk
       set trunk [new_net ${prefix}g${group}_trunk]
+      lappend bank_clock_nets $trunk
       [$root findITerm X] connect $trunk
       foreach leaf {0 1 2 3} {
         set buffer [$block findInst ${prefix}g${group}_leaf$leaf]
         [$buffer findITerm A] connect $trunk
         set leaf_net [new_net ${prefix}g${group}_clk$leaf]
+        lappend bank_clock_nets $leaf_net
         [$buffer findITerm X] connect $leaf_net
         for {set flop [expr {4 * $leaf}]} {$flop < 4 * $leaf + 4} {incr flop} {
           [[$block findInst ${prefix}g${group}_ff$flop] findITerm CLK] connect $leaf_net
@@ -205,6 +209,17 @@ foreach target $targets {
   seed_group $insts $x $y
   lappend groups [list $prefix $insts $ties]
 }
+
+# BANK CLOCK NETS
+# Typed as the level asks: SIGNAL in release 1.2, CLOCK from release 2.0 on.
+set bank_clock_type SIGNAL
+if {[info exists ::env(SPARE_BANK_CLOCK)] && $::env(SPARE_BANK_CLOCK) ne ""} {
+  set bank_clock_type $::env(SPARE_BANK_CLOCK)
+}
+foreach net $bank_clock_nets {
+  $net setSigType $bank_clock_type
+}
+puts "Bank clock nets: [llength $bank_clock_nets] typed $bank_clock_type"
 
 # LEGALIZATION
 # Every cell of the start is locked, so the spares take free sites only.
