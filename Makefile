@@ -66,12 +66,12 @@ early: $(RESULTS_DIR)/3_place.def
 ci-flow: $(RESULTS_DIR)/3_place.def
 
 # The first close, the ECO on the late kit update, the functional ECO of
-# release 1.1, the spare cells of release 1.2 and the metal-only change of
-# release 1.3 are signed off one after the other, each followed by the
-# project's own checks.
-.PHONY: signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3
+# release 1.1, the spare cells of release 1.2, the metal-only change of
+# release 1.3 and the low-power derivative of release 2.0 are signed off one
+# after the other, each followed by the project's own checks.
+.PHONY: signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3 signoff-lp
 signoff:
-	$(MAKE) -k signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3
+	$(MAKE) -k signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3 signoff-lp
 
 signoff-first: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
@@ -93,14 +93,19 @@ signoff-eco3: $(ECO3_RESULTS_DIR)/6_final.gds $(ECO3_RESULTS_DIR)/1_synth.v eco3
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml
 	$(MAKE) -k eco3-checks eco3-unit eco3-gate-wrap
 
+signoff-lp: $(LP_RESULTS_DIR)/6_final.gds $(LP_LAYOUT_DIR)/1_synth.v lp-source
+	signoff run signoff/$(LP_DESIGN).toml
+	$(MAKE) -k lp-checks
+
 # HAND-OFF
 # The views of all five levels, each read back as the chip reads it, the
 # ECOs' lists of changed instances, the spares' inventory and hookup list,
 # and the list of used spares. The metal-only change's clock insertion and
 # port timing are compared with release 1.2's.
 .PHONY: handoff
-handoff: views eco-views eco-list eco2-views eco2-list spares-views spares-list eco3-views eco3-list
-	$(MAKE) -k views-check eco-views-check eco2-views-check spares-views-check spares-clock eco3-views-check eco3-clock
+handoff: views eco-views eco-list eco2-views eco2-list spares-views spares-list eco3-views eco3-list lp-views lp-list
+	$(MAKE) -k views-check eco-views-check eco2-views-check spares-views-check spares-clock eco3-views-check eco3-clock \
+	  lp-views-check lp-lef lp-insertion
 	$(MAKE) eco3-port-timing
 
 # CONTINUOUS INTEGRATION
@@ -123,6 +128,11 @@ function-eco2: eco2-source $(KIT_UPDATE_FILES)
 function-eco3: eco3-source $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only $(FUNCTION_CHECKS) --out $(ECO3_RESULTS_DIR)/signoff_function
 
+# The derivative's copy, with its own mutants and coverage.
+.PHONY: function-lp
+function-lp: lp-source $(KIT_UPDATE_FILES)
+	signoff run signoff/$(LP_DESIGN).toml --only $(FUNCTION_CHECKS) --out $(LP_RESULTS_DIR)/signoff_function
+
 early-eco: $(RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --early $< --out $(ECO_RESULTS_DIR)/signoff_early
 
@@ -135,7 +145,8 @@ early-spares: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
 early-eco3: $(ECO3_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml --early $< --out $(ECO3_RESULTS_DIR)/signoff_early
 
-ci: unit cancellation-test cancellation-test-off function function-eco3 eco3-unit ci-flow early early-eco early-eco2 early-spares early-eco3
+ci: unit cancellation-test cancellation-test-off function function-eco3 eco3-unit function-lp lp-unit lp-unit-cases ci-flow lp-ci-flow \
+    early early-eco early-eco2 early-spares early-eco3 lp-early
 
 clean:
 	rm -rf $(RESULTS_DIR)

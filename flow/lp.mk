@@ -51,7 +51,8 @@ lp-platform: $(LP_PLATFORM_DIR)/linked
 # The first close's stages, run by a make of their own on the derivative's
 # copy and the updated platform. LP_LAYOUT_VARS holds what the derivative
 # sets apart from the first close.
-LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_DIAMETER=50
+LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_DIAMETER=100 POWER_RECOVERY=100 \
+  HOLD_SCAN_LINKS=split
 LP_VARS = DESIGN_JSON=$(LP_JSON) RESULTS_DIR=$(LP_LAYOUT_DIR) PLATFORM_DIR=$(LP_PLATFORM_DIR) $(LP_LAYOUT_VARS)
 LP_STAGES := 1_synth.v 2_floorplan.odb 3_place.odb 4_1_cts.odb 4_cts.odb 5_route.odb 5_1_close.odb 6_final.odb
 
@@ -71,6 +72,70 @@ lp-layout: $(LP_LAYOUT_DIR)/6_final.odb
 # and the equivalence of its placed netlist, as CI runs the first close's.
 lp-ci-flow: $(LP_SOURCE_DIR)/patched $(LP_PLATFORM_DIR)/linked
 	$(MAKE) --no-print-directory ci-flow $(LP_VARS)
+
+# SPARES
+# Release 1.2's spare stage on the derivative's routed database: clusters of
+# 18 within 250 um of every logic cell and the bank near the register file,
+# with the bank's clock nets typed CLOCK. Its result is the level's final
+# layout.
+LP_SPARE_VARS := SPARES_RESULTS_DIR=$(LP_RESULTS_DIR) SPARES_START_DIR=$(LP_LAYOUT_DIR) \
+  SPARES_TEST_DIR=$(LP_SOURCE_DIR)/tests SPARE_BANK_CLOCK=CLOCK
+
+# The spare stage's own make serves these targets with its rules.
+ifneq ($(SPARES_RESULTS_DIR),$(LP_RESULTS_DIR))
+$(LP_RESULTS_DIR)/6_final.def $(LP_RESULTS_DIR)/6_final.gds: $(LP_LAYOUT_DIR)/6_final.odb FORCE
+	$(MAKE) --no-print-directory $@ $(LP_SPARE_VARS)
+endif
+
+.PHONY: lp lp-list lp-checks lp-floorplan
+lp: $(LP_RESULTS_DIR)/6_final.gds
+
+# The inventory and hookup list of the derivative's spares, generated on its
+# layout and committed.
+lp-list: $(LP_RESULTS_DIR)/6_final.def
+	@mkdir -p eco/lp
+	python3 scripts/spare_hookup.py --def $< $(addprefix --lef ,$(SPARES_LEFS)) --target lp-list \
+	  --inventory eco/lp/spare_inventory.txt --hookup eco/lp/spare_hookup.txt
+
+# CHECKS
+# Release 1.2's layout and spare checks on the derivative, the scan flush and
+# the four-state reset on its netlist, and its macros, rows, pins and grid
+# against release 1.3's final layout.
+lp-checks: lp-floorplan lp-unit lp-unit-cases
+	$(MAKE) --no-print-directory -k spares-checks $(LP_SPARE_VARS)
+
+# Release 1.3's layout is read as it stands, never built here.
+lp-floorplan: $(LP_RESULTS_DIR)/6_final.def
+	@test -f $(ECO3_RESULTS_DIR)/6_final.def || { echo "lp-floorplan: no release 1.3 layout $(ECO3_RESULTS_DIR)/6_final.def"; exit 1; }
+	@mkdir -p $(LP_RESULTS_DIR)/reports
+	CHECK_DEF=$< START_DEF=$(ECO3_RESULTS_DIR)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LP_RESULTS_DIR)/reports/6_final_floorplan_release13.rpt 2>&1 \
+	  || { grep "^Check\|^  \|^Floorplan" $(LP_RESULTS_DIR)/reports/6_final_floorplan_release13.rpt; exit 1; }
+	@grep "^Macros compared\|^Floorplan check" $(LP_RESULTS_DIR)/reports/6_final_floorplan_release13.rpt
+
+# HAND-OFF
+# The views are written and read back as release 1.2's are. The chip swaps
+# them for release 1.3's, so the abstract's size and pins must equal release
+# 1.3's; each corner's insertion delay is reported for the chip's balancing.
+LP_VIEWS_DIR := $(LP_RESULTS_DIR)/views
+LP_START_LEF ?= $(ECO3_RESULTS_DIR)/views/$(DESIGN_NAME).lef
+
+.PHONY: lp-views lp-views-check lp-lef lp-insertion
+lp-views: $(LP_RESULTS_DIR)/6_final.gds
+	$(MAKE) --no-print-directory spares-views $(LP_SPARE_VARS)
+
+lp-views-check: lp-views
+	$(MAKE) --no-print-directory -k spares-views-check $(LP_SPARE_VARS)
+
+# tests/cases/lef_pin_moved.sed makes an abstract that this must fail.
+lp-lef: lp-views
+	@test -f $(LP_START_LEF) || { echo "lp-lef: no release 1.3 abstract $(LP_START_LEF)"; exit 1; }
+	python3 scripts/compare_lef_pins.py --start $(LP_START_LEF) --final $(LP_VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  > $(LP_RESULTS_DIR)/reports/lef_pins.rpt || { cat $(LP_RESULTS_DIR)/reports/lef_pins.rpt; exit 1; }
+	@cat $(LP_RESULTS_DIR)/reports/lef_pins.rpt
+
+lp-insertion: lp-views
+	@grep -h "^Clock insertion" $(addprefix $(LP_RESULTS_DIR)/logs/views_,$(addsuffix .log,$(VIEW_CORNERS)))
 
 lp-early: $(LP_LAYOUT_DIR)/3_place.odb $(KIT_UPDATE_FILES)
 	signoff run signoff/$(LP_DESIGN).toml --early $(LP_LAYOUT_DIR)/3_place.def --out $(LP_RESULTS_DIR)/signoff_early
