@@ -51,7 +51,7 @@ lp-platform: $(LP_PLATFORM_DIR)/linked
 # The first close's stages, run by a make of their own on the derivative's
 # copy and the updated platform. LP_LAYOUT_VARS holds what the derivative
 # sets apart from the first close.
-LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_DIAMETER=100 POWER_RECOVERY=100 \
+LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4" CTS_CLUSTER_DIAMETER=100 POWER_RECOVERY=100 \
   HOLD_SCAN_LINKS=split
 LP_VARS = DESIGN_JSON=$(LP_JSON) RESULTS_DIR=$(LP_LAYOUT_DIR) PLATFORM_DIR=$(LP_PLATFORM_DIR) $(LP_LAYOUT_VARS)
 LP_STAGES := 1_synth.v 2_floorplan.odb 3_place.odb 4_1_cts.odb 4_cts.odb 5_route.odb 5_1_close.odb 6_final.odb
@@ -79,7 +79,7 @@ lp-ci-flow: $(LP_SOURCE_DIR)/patched $(LP_PLATFORM_DIR)/linked
 # with the bank's clock nets typed CLOCK. Its result is the level's final
 # layout.
 LP_SPARE_VARS := SPARES_RESULTS_DIR=$(LP_RESULTS_DIR) SPARES_START_DIR=$(LP_LAYOUT_DIR) \
-  SPARES_TEST_DIR=$(LP_SOURCE_DIR)/tests SPARE_BANK_CLOCK=CLOCK
+  SPARES_TEST_DIR=$(LP_SOURCE_DIR)/tests SPARE_BANK_CLOCK=CLOCK SPARE_START=planned
 
 # The spare stage's own make serves these targets with its rules.
 ifneq ($(SPARES_RESULTS_DIR),$(LP_RESULTS_DIR))

@@ -20,22 +20,27 @@ ifneq ($(RESULTS_DIR),$(SPARES_START_DIR))
 SPARE_PITCH := 200
 SPARE_REACH := 250
 SPARE_CLUSTERS := $(SPARES_RESULTS_DIR)/clusters.csv
+# A level may start each spare in the free gap that the covering planned for
+# it (planned), rather than in a block round its target.
+SPARE_START := block
+SPARE_CELL_PLACES := $(if $(filter planned,$(SPARE_START)),$(SPARES_RESULTS_DIR)/clusters_cells.csv)
 
 $(SPARES_RESULTS_DIR)/clusters.inputs: $(SPARES_START_DEF) FORCE
 	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ scripts/spare_cover.py $(SPARES_START_DEF) $(SPARES_LEFS) -- "pitch $(SPARE_PITCH) reach $(SPARE_REACH)"
+	@scripts/stage_inputs.sh $@ scripts/spare_cover.py $(SPARES_START_DEF) $(SPARES_LEFS) -- "pitch $(SPARE_PITCH) reach $(SPARE_REACH)" $(if $(SPARE_CELL_PLACES),"cells planned")
 
 $(SPARE_CLUSTERS): $(SPARES_RESULTS_DIR)/clusters.inputs
 	@mkdir -p $(SPARES_RESULTS_DIR)/logs
 	python3 scripts/spare_cover.py place --def $(SPARES_START_DEF) $(addprefix --lef ,$(SPARES_LEFS)) \
-	  --pitch $(SPARE_PITCH) --reach $(SPARE_REACH) --out $@ > $(SPARES_RESULTS_DIR)/logs/spare_cover.log 2>&1 \
+	  --pitch $(SPARE_PITCH) --reach $(SPARE_REACH) $(if $(SPARE_CELL_PLACES),--cells $(SPARE_CELL_PLACES)) --out $@ > $(SPARES_RESULTS_DIR)/logs/spare_cover.log 2>&1 \
 	  || { tail -20 $(SPARES_RESULTS_DIR)/logs/spare_cover.log; rm -f $@; exit 1; }
 	@tail -4 $(SPARES_RESULTS_DIR)/logs/spare_cover.log
 
 # THE SPARE STAGE
 SPARES_ENV = SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" PLATFORM_DIR=$(KIT_UPDATE_DIR) \
   RESULTS_DIR=$(SPARES_RESULTS_DIR) REPORTS_DIR=$(SPARES_RESULTS_DIR)/reports LOG_DIR=$(SPARES_RESULTS_DIR)/logs \
-  SPARES_START_ODB=$(SPARES_START_DIR)/6_final.odb SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_BANK_CLOCK=$(SPARE_BANK_CLOCK)
+  SPARES_START_ODB=$(SPARES_START_DIR)/6_final.odb SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_BANK_CLOCK=$(SPARE_BANK_CLOCK) \
+  SPARE_CELL_PLACES=$(SPARE_CELL_PLACES)
 
 SPARES_INPUTS := flow/spares.tcl flow/spares_final.tcl flow/setup.tcl flow/modes.tcl scripts/splice_nets.py \
                  $(CONSTRAINT_FILES) $(PRE_CLOSE_TCL) $(PRE_SPARES_TCL) $(PRE_SPARES_FINAL_TCL) $(KIT_UPDATE_FILES) $(FLOW_LIB_FILES)

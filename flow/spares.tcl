@@ -139,6 +139,53 @@ proc seed_group {insts x y} {
   }
 }
 
+# PLANNED GAPS
+# When the covering script has planned a free gap for each cell of a group,
+# widest first, each cell starts in its gap, so that the legalizer keeps a
+# group together in a crowded layout as well.
+set planned [dict create]
+if {[info exists ::env(SPARE_CELL_PLACES)] && $::env(SPARE_CELL_PLACES) ne ""} {
+  set csv [open $::env(SPARE_CELL_PLACES) r]
+  gets $csv header
+  if {$header ne "name,width,x,y"} {
+    fail_stage "unexpected header in $::env(SPARE_CELL_PLACES): $header"
+  }
+  while {[gets $csv line] >= 0} {
+    lassign [split $line ","] name width x y
+    if {![string is double -strict $width] || ![string is double -strict $x] || ![string is double -strict $y]} {
+      fail_stage "unparsed gap line: $line"
+    }
+    dict lappend planned $name [list $width [expr {round($x * $units)}] [expr {round($y * $units)}]]
+  }
+  close $csv
+}
+
+# The orientation of each row, by its y, for the cells that start in it.
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+proc place_planned {name insts gaps} {
+  set by_width [lsort -integer -decreasing -index 0 [lmap inst $insts {list [[$inst getMaster] getWidth] $inst}]]
+  if {[llength $by_width] != [llength $gaps]} {
+    fail_stage "group $name has [llength $by_width] cells and [llength $gaps] planned gaps"
+  }
+  foreach cell $by_width gap $gaps {
+    lassign $cell width inst
+    lassign $gap planned_width x y
+    if {abs([ord::dbu_to_microns $width] - $planned_width) > 0.01} {
+      fail_stage "group $name: [[$inst getMaster] getName] does not fit the gap planned for $planned_width um"
+    }
+    if {![dict exists $::row_orient $y]} {
+      fail_stage "group $name: no row at the gap planned at y [ord::dbu_to_microns $y] um"
+    }
+    $inst setOrient [dict get $::row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # TARGETS
 set targets {}
 set csv [open $::env(SPARE_CLUSTERS) r]
@@ -206,7 +253,15 @@ foreach target $targets {
     lappend ties $inst
     lappend insts $inst
   }
-  seed_group $insts $x $y
+  set group_name [expr {$kind eq "bank" ? "bank" : $name}]
+  if {[dict size $planned] > 0} {
+    if {![dict exists $planned $group_name]} {
+      fail_stage "no planned gaps for group $group_name"
+    }
+    place_planned $group_name $insts [dict get $planned $group_name]
+  } else {
+    seed_group $insts $x $y
+  }
   lappend groups [list $prefix $insts $ties]
 }
 
@@ -254,6 +309,18 @@ foreach inst [$block getInsts] {
   if {[dict exists $start_cells [plain_name $inst]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
+  }
+}
+# Cells that start in planned gaps stay there, since the legalizer on a
+# routed layout moved a few flops out of free gaps by up to 129 um. The
+# planned gaps are free sites that leave no gap of one site; sign-off's
+# placement check judges them.
+if {[dict size $planned] > 0} {
+  foreach group $groups {
+    foreach inst [lindex $group 1] {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
 }
 detailed_placement

@@ -115,7 +115,7 @@ def read_def(path, sizes):
 # The spare stage blocks the sites under clock wires on Metal1 and Metal2
 # while it legalizes, since a pin under such a wire has no access. The same
 # sites are taken here, or targets land where the flops find no gap.
-def clock_wires(path):
+def clock_wires(path, metal1_all=False):
     boxes, net, clock, units = [], [], False, None
     with open(path) as layout:
         for line in layout:
@@ -133,14 +133,41 @@ def clock_wires(path):
             net.append(text)
             if text.endswith(";") and clock:
                 boxes += wire_boxes(net, units)
+            elif text.endswith(";") and metal1_all:
+                boxes += wire_boxes(net, units, {"Metal1"})
     raise LayoutError(f"{path}: no complete NETS section")
 
 
-def wire_boxes(lines, units):
+# Via stacks of the supply grid that land on Metal1 or Metal2, as boxes of
+# their arrays' size: a via name via<bottom>_<top>_<width>_<height>_... gives
+# the array in nm.
+SUPPLY_VIA = re.compile(r"\( (-?\d+) (-?\d+) \) via([12])_\d+_(\d+)_(\d+)_")
+
+
+def supply_vias(path):
+    boxes, units, inside = [], None, False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("SPECIALNETS "):
+                inside = True
+            elif line.startswith("END SPECIALNETS"):
+                return boxes
+            elif inside:
+                match = SUPPLY_VIA.search(line)
+                if match:
+                    x, y = int(match.group(1)) / units, int(match.group(2)) / units
+                    half_w, half_h = int(match.group(4)) / 2000, int(match.group(5)) / 2000
+                    boxes.append((x - half_w - WIRE_KEEPOUT, y - half_h, x + half_w + WIRE_KEEPOUT, y + half_h))
+    raise LayoutError(f"{path}: no complete SPECIALNETS section")
+
+
+def wire_boxes(lines, units, layers=("Metal1", "Metal2")):
     boxes = []
     for text in lines:
         match = WIRE.search(text)
-        if not match:
+        if not match or match.group(1) not in layers:
             continue
         layer, x, y, rest = match.groups()
         x, y = int(x) / units, int(y) / units
@@ -221,13 +248,36 @@ class FreeSites:
                     continue
                 ideal = min(max(round((tx - seg_x) / step - need / 2), first), last)
                 pattern = bytes(need)
-                for start in (sites.find(pattern, ideal, last + need), sites.rfind(pattern, first, ideal + need)):
+                for found in (sites.find(pattern, ideal, last + need), sites.rfind(pattern, first, ideal + need)):
+                    start = self.no_lone_site(sites, found, need, first, last) if self.whole_sites else found
                     if start < 0:
                         continue
                     cost = abs(seg_x + (start + need / 2) * step - tx) + spread - room
                     if best is None or cost < best[0]:
-                        best = (cost, sites, start, need)
+                        best = (cost, sites, start, need, seg_x + start * step, y)
         return best
+
+    # The legalizer leaves no gap of one site beside a cell, so with
+    # whole_sites set a gap is taken only where each side abuts or leaves two
+    # sites or more, shifted by up to two sites to get there.
+    whole_sites = False
+
+    @staticmethod
+    def no_lone_site(sites, found, need, first, last):
+        if found < 0:
+            return -1
+        for start in (found, found - 1, found + 1, found - 2, found + 2):
+            if start < max(first, 0) or start > last or sites[start:start + need] != bytes(need):
+                continue
+            left = 0
+            while left < 2 and start - left - 1 >= 0 and sites[start - left - 1] == 0:
+                left += 1
+            right = 0
+            while right < 2 and start + need + right < len(sites) and sites[start + need + right] == 0:
+                right += 1
+            if left != 1 and right != 1:
+                return start
+        return -1
 
     def fit(self, tx, ty, widths, spread):
         taken = []
@@ -236,13 +286,13 @@ class FreeSites:
             if gap is None:
                 self.release(taken)
                 return None
-            _, sites, start, need = gap
+            _, sites, start, need, x, y = gap
             sites[start:start + need] = b"\x01" * need
-            taken.append((sites, start, need))
+            taken.append((sites, start, need, x, y, width))
         return taken
 
     def release(self, taken):
-        for sites, start, need in taken:
+        for sites, start, need, *_ in taken:
             sites[start:start + need] = bytes(need)
 
     def snap(self, x, y, widths, reserve, spread, max_move, step=5.0):
@@ -291,8 +341,15 @@ def place(args):
     sizes, blocks = read_lefs(args.lef)
     rows, cells = read_def(args.def_file, sizes)
     free = FreeSites(rows, cells)
-    for box in clock_wires(args.def_file):
+    # With planned gaps, Metal1 wires of every net and the supply grid's via
+    # stacks down to Metal1 and Metal2 block their sites too, as the
+    # legalizer on a routed layout keeps cells from under them.
+    for box in clock_wires(args.def_file, metal1_all=bool(args.cells)):
         free.mark(*box)
+    if args.cells:
+        for box in supply_vias(args.def_file):
+            free.mark(*box)
+        free.whole_sites = True
     logic = logic_cells(cells, blocks)
     macros = [cell for cell in cells if cell.master in blocks]
     if not logic or not rows:
@@ -318,7 +375,7 @@ def place(args):
         spot = free.snap(x, y, cluster, cluster_reserve, CLUSTER_SPREAD, args.pitch / 2)
         if spot is None:
             raise LayoutError(f"no room in the channel between {first} and {second}")
-        targets.append(("channel", spot[0], spot[1]))
+        targets.append(("channel", spot[0], spot[1], spot[2]))
         print(f"channel {first} / {second}: middle ({x:.1f}, {y:.1f}), target ({spot[0]:.1f}, {spot[1]:.1f})")
 
     # Grid over the core
@@ -338,12 +395,12 @@ def place(args):
         spot = free.snap(x, y, cluster, cluster_reserve, CLUSTER_SPREAD, args.pitch / 2)
         if spot is None:
             no_room += 1
-        elif any(manhattan(spot[0], spot[1], tx, ty) < args.pitch / 2 for _, tx, ty in targets):
+        elif any(manhattan(spot[0], spot[1], tx, ty) < args.pitch / 2 for _, tx, ty, _ in targets):
             free.release(spot[2])
             beside_channel += 1
         else:
-            targets.append(("grid", spot[0], spot[1]))
-    distance = [min(manhattan(c.cx, c.cy, tx, ty) for _, tx, ty in targets) for c in logic]
+            targets.append(("grid", spot[0], spot[1], spot[2]))
+    distance = [min(manhattan(c.cx, c.cy, tx, ty) for _, tx, ty, _ in targets) for c in logic]
     moved = 0
     for (x, y), in_macro in zip(grid, blocked):
         if not in_macro:
@@ -356,7 +413,7 @@ def place(args):
         if spot is None:
             continue
         moved += 1
-        targets.append(("grid", spot[0], spot[1]))
+        targets.append(("grid", spot[0], spot[1], spot[2]))
         distance = [min(d, manhattan(c.cx, c.cy, spot[0], spot[1])) for c, d in zip(logic, distance)]
     print(f"grid: {columns} x {lines} points at {step_x:.1f} x {step_y:.1f} um, "
           f"{len(grid) - sum(blocked)} in free area ({beside_channel} dropped beside a channel cluster, "
@@ -373,11 +430,11 @@ def place(args):
         if spot is None:
             raise LayoutError(f"{worst.name} at ({worst.cx:.1f}, {worst.cy:.1f}) has no free area "
                               f"for a cluster within {plan_reach:.0f} um")
-        targets.append(("cover", spot[0], spot[1]))
+        targets.append(("cover", spot[0], spot[1], spot[2]))
         distance = [min(d, manhattan(c.cx, c.cy, spot[0], spot[1])) for c, d in zip(logic, distance)]
 
     # Report and CSV
-    kinds = Counter(kind for kind, _, _ in targets)
+    kinds = Counter(kind for kind, *_ in targets)
     worst = max(range(len(logic)), key=lambda i: distance[i])
     print(f"clusters: {len(targets)} ({', '.join(f'{kinds[k]} {k}' for k in ('channel', 'grid', 'cover'))})")
     print(f"logic cells: {len(logic)}, worst distance {distance[worst]:.1f} um "
@@ -386,9 +443,19 @@ def place(args):
           f"target ({bank[0]:.1f}, {bank[1]:.1f}), {manhattan(rx, ry, bank[0], bank[1]):.1f} um away")
     with open(args.out, "w") as csv:
         csv.write("name,kind,x,y\n")
-        for index, (kind, x, y) in enumerate(targets):
+        for index, (kind, x, y, _) in enumerate(targets):
             csv.write(f"c{index:02d},{kind},{x:.3f},{y:.3f}\n")
         csv.write(f"bank,bank,{bank[0]:.3f},{bank[1]:.3f}\n")
+
+    # The free gap planned for each cell of a group, widest first, so that
+    # the spare stage can start every cell in a gap of its own.
+    if args.cells:
+        with open(args.cells, "w") as csv:
+            csv.write("name,width,x,y\n")
+            groups = [(f"c{index:02d}", taken) for index, (_, _, _, taken) in enumerate(targets)]
+            for name, taken in groups + [("bank", bank[2])]:
+                for *_, x, y, width in taken:
+                    csv.write(f"{name},{width:.3f},{x:.3f},{y:.3f}\n")
     return 0
 
 
@@ -503,6 +570,7 @@ def main():
     place_mode.add_argument("--pitch", type=float, default=200.0, help="um, grid pitch upper bound")
     place_mode.add_argument("--halo", type=float, nargs=2, default=(15.36, 7.56), help="um, macro halo in x and y")
     place_mode.add_argument("--out", required=True, help="CSV of cluster and bank targets")
+    place_mode.add_argument("--cells", help="CSV of the free gap planned for each cell of each group")
     args = parser.parse_args()
     try:
         return place(args) if args.mode == "place" else check(args)
