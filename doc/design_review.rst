@@ -589,3 +589,111 @@ came from a review of release 1.2.
        types, so the bank leaf that lost the flag's flop was rerouted as a
        signal net.
      - README, open points
+
+Release 2.0 review
+------------------
+
+U1 to U5 and V1 to V5 are the findings on the plan for the low-power
+derivative ``prach_detector_lp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - U1
+     - Gating every request register of an SRAM wrapper on a request, the
+       enable among them, leaves the enable at 1 after the last access of a
+       pass: the macro keeps reading every cycle until the next search while
+       the bench passes, about 8 to 9 mW a macro. The enable has no reset and
+       is unknown from power-up to the first request.
+     - high
+     - The enable and the read flag stay on the free-running clock and
+       reset; the write flag, address, data and half sit behind a gate opened
+       by a request or the set enable. The write flag resets too, since it
+       was unknown until a macro's first access (map macro 0: 52,428 cycles
+       of the power window).
+     - ``tests/unit_lp/sample_buffer_lp_tb.sv`` (A_MEN known 0 from reset,
+       1 only in an access cycle, 0 after a burst; fails on
+       ``tests/cases/lp_sram_enable_unreset.patch``), and the access count:
+       0 enabled idle cycles on every macro
+       (``signoff/power/prach_detector_lp_access.txt``)
+   * - U2
+     - Sign-off books an SRAM read by the product of the pins' duties, 0.16
+       of the cycles where 0.39 is true, so release 1.3's eight buffer
+       macros show 10.7 mW where their reads draw about 26.
+     - high
+     - A monitor beside the bench counts each macro's accesses over the
+       window, ``scripts/sram_access.py`` prices them at the typical A_CLK
+       energies and writes each level's ``macro_mw`` as the shortfall over
+       ten. Every level's figure is restated.
+     - ``make power-<level>``; the script fails on
+       ``tests/cases/sram_access_macro_missing.sed`` and
+       ``sram_access_window_moved.sed``; the counted reads equal sign-off's
+       A_REN duty to six digits on all five released levels
+   * - U3
+     - Moving a macro cannot pass ``frozen`` on TopMetal1 and TopVia1, whose
+       straps and stacks follow the macro places.
+     - medium
+     - Macro places, rows and grid are release 1.3's; the standard cells
+       are placed anew.
+     - ``frozen`` on ``prach_detector_lp`` against release 1.3's final DEF,
+       and ``make lp-floorplan`` (10 macros compared, passed)
+   * - U4
+     - The run ends about 3,000 cycles after the last record, so a shorter
+       search shortens the run and moves each search's energy; a third lane
+       adds about 1 mW that the plan left out.
+     - medium
+     - One fixed window of two whole slot periods on every level,
+       896,000 to 3,562,557.44 ns, derived in ``doc/integration.rst``
+       (Power). ``LANES`` stays 2.
+     - sign-off's ``workload_ns`` over the window on every level, and the
+       before-and-after table in ``runs/r31_low_power.rst``
+   * - U5
+     - "7 clk chains and 1 ring_clk chain within 2% of each other" puts the
+       73-flop ring chain against clk chains of about 1,300 flops.
+     - low
+     - The 2% rule holds for the 7 ``clk`` chains.
+     - ``make lp-floorplan`` and the scan flush on the derivative
+   * - V1
+     - With four chips a word, the word holding a window's last chip is
+       complete two chips late, and the locked ``floors`` run, which holds
+       the stream at chip 4263, never starts search 1.
+     - high
+     - Capture writes both halves at every pair under the bit mask, so a
+       window is ready on its pair as before.
+     - the locked bench's ``floors`` run on the derivative, and the buffer
+       bench's read in the cycle after each pair's write (208 reads)
+   * - V2
+     - The window holds two searches, so release 1.3 draws about 67 mW there
+       and a 45.0 mW goal would need measures beyond those priced.
+     - medium
+     - Release 1.3 was measured over the window first (67.28 mW), and each
+       measure against its budget. The goal is 46.0 mW.
+     - ``runs/r31_low_power.rst``
+   * - V3
+     - A split of the energy map by delay breaks the peak search's
+       neighbour reads.
+     - low
+     - The map keeps its split by h mod 2.
+     - the locked bench on the derivative
+   * - V4
+     - ``macro_mw`` adds one value to every instance of the master, so one
+       correction for all levels would overstate the derivative by about
+       4.4 mW.
+     - low
+     - The value is each level's own shortfall over ten, generated per
+       level; each map macro is charged about 1 mW that it does not draw in
+       the IR map.
+     - ``signoff/power/<level>.toml`` beside its counts
+   * - V5
+     - An odd window length costs one group more a pass with one phase a
+       group.
+     - low
+     - The specification states 2 ceil(L / 2) groups a pass.
+     - the locked ``floors`` run on the derivative (L = 1 in 5,707 cycles
+       against 4,191; L = 65 in 42,699 against 42,203)

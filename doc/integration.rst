@@ -329,34 +329,93 @@ follows.
      -
 
 The R09 sign-off measured 0.661 mV (0.055%) on VDD and 0.547 mV (0.046%) on
-VSS with the workload's power, feeding every TopMetal1 strap along its whole
-length (R15 gave 0.69 mV on VDD). A strap fed only at crossings Q apart adds
+VSS with the workload's power over the whole run, feeding every TopMetal1
+strap along its whole length (R15 gave 0.69 mV on VDD). With the power over
+the window and the SRAM accesses counted (R31) the worst drop is 0.69 mV
+(0.058%) on the first close and 0.71 mV (0.059%) on release 1.3; each map
+macro is charged about 1.5 mW that it does not draw there. A strap fed only at crossings Q apart adds
 its own drop between them. Floorplan, power grid and clock plan, section
 Static drop, puts the whole block at 2.6 mV (0.22%) for Q = 500 um and
 20.3 mV (1.7%) for feeds at the north and south edges only. That estimate
 sizes for 120 mW/mm2, about twelve times the density of the workload, so the
 block stays inside its share up to 500 um with a wide margin.
 
+Power
+~~~~~
+
+Sign-off's power runs the workload (``test=workload``) on the final netlist
+at typical. Up to release 1.3 the README and these notes gave its figure
+over the whole run. That figure is low for two reasons. It books an SRAM
+read on ``A_CLK`` only while ``A_MEN``, ``A_REN`` and not ``A_WEN`` hold,
+and takes that probability as the product of the pins' duties, so a read
+duty of 0.44 is booked as about 0.19. And the run holds three searches in
+17,147 chips, where the field brings one search a slot of 5,120 chips.
+
+Every level is therefore measured over one window of two whole slot
+periods, 10,240 chips or 2,666,557.44 ns (a chip lasts 260.406 ns, 30.6
+cycles of 8.51 ns on average), from 896,000 to 3,562,557.44 ns. The strobes
+come every 5,120 chips from chip 16; search 0 runs from 1,339,691 to
+2,018,798 ns, search 1 from 2,672,970 to 3,352,093 ns and search 2 starts
+at 3,772,394 ns. A window of that length holds searches 0 and 1 whole and
+none of search 2 when it starts between 685,536 and 1,105,836 ns, and the
+middle of that range, rounded to a whole microsecond, is taken. Search 1
+then ends 24,731 cycles before the window ends. The derivative's searches
+start on the same chip pairs and are no longer, so the window fits it too.
+
+The SRAM accesses in the window are counted on the workload run by
+``tests/power/sram_access_monitor.sv`` and priced at the macro's typical
+``A_CLK`` energies (68.90 pJ a read, 80.02 pJ a write, nothing for an
+enabled idle cycle) by ``scripts/sram_access.py``. What sign-off's figure
+leaves out is added to each level's configuration as ``macro_mw``
+(``signoff/power/<level>.toml``, generated with its counts), so sign-off's
+``power_mw`` is the block's power over the window with the accesses
+counted. The counted reads equal sign-off's ``A_REN`` duty on the final
+netlist to six digits on every released level.
+
 .. list-table::
    :header-rows: 1
 
-   * - power on the workload, typical corner
-     - R09
-   * - total for one copy
-     - 45.05 mW (37.5 mA at 1.2 V)
-   * - of which the clock network
-     - 9.04 mW
-   * - of which the ten SRAMs
-     - 10.76 mW
-   * - leakage
-     - 0.02 mW
-   * - three copies
-     - 135.2 mW
+   * - level
+     - whole run, as given before
+     - window, as sign-off books it
+     - window, accesses counted
+     - three copies
+   * - first close
+     - 45.05 mW
+     - 49.93 mW
+     - 66.33 mW
+     - 199.0 mW
+   * - ECO, updated kit
+     - 45.88 mW
+     - 50.83 mW
+     - 67.23 mW
+     - 201.7 mW
+   * - release 1.1
+     - 45.90 mW
+     - 50.86 mW
+     - 67.26 mW
+     - 201.8 mW
+   * - release 1.2
+     - 45.90 mW
+     - 50.87 mW
+     - 67.27 mW
+     - 201.8 mW
+   * - release 1.3
+     - 45.91 mW
+     - 50.88 mW
+     - 67.28 mW
+     - 201.8 mW
 
-The workload run (``test=workload``) delivers a chip every 30.6 cycles, as the
-front end does, and its searches find four detections in each pass. Its
-activity comes from a run without cell delays, so glitch power is left out.
-The ECO draws 45.88 mW on the same run (R15).
+The released designs are unchanged; only their measure is. The restated
+figures were recorded by sign-off's power and IR checks on each level's
+final layout (R31). Over the window release 1.3's ten SRAMs draw 29.46 mW
+on ``A_CLK`` where 13.06 mW was booked. A copy of release 1.3 therefore
+draws about 67 mW at the field's rate, and three copies about 202 mW,
+against the 138 mW that the chip was given on the old figure. Release 2.0
+(below) is the derivative that brings a copy within 46.0 mW. Activity comes
+from a run without cell delays, so glitch power is left out; the SRAM
+energies are the macro's typical Liberty, an estimate of the kind that the
+macro's views give.
 
 Reset
 -----

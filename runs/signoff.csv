@@ -8,7 +8,7 @@ prach_detector,exceptions,12
 prach_detector,hold_slack_ns,0.094826
 prach_detector,max_delays_ns,48.51
 prach_detector,period_ns,8.51
-prach_detector,power_mw,45.0506
+prach_detector,power_mw,66.3339
 prach_detector,setup_slack_ns,0.722366
 prach_detector,synth_cells,43795
 prach_detector,timed_endpoints,45166
@@ -23,7 +23,7 @@ prach_detector_eco,exceptions,12
 prach_detector_eco,hold_slack_ns,0.099025
 prach_detector_eco,max_delays_ns,48.51
 prach_detector_eco,period_ns,8.51
-prach_detector_eco,power_mw,45.8761
+prach_detector_eco,power_mw,67.2273
 prach_detector_eco,setup_slack_ns,0.431025
 prach_detector_eco,synth_cells,43795
 prach_detector_eco,timed_endpoints,45166
@@ -38,7 +38,7 @@ prach_detector_eco2,exceptions,12
 prach_detector_eco2,hold_slack_ns,0.098998
 prach_detector_eco2,max_delays_ns,48.51
 prach_detector_eco2,period_ns,8.51
-prach_detector_eco2,power_mw,45.8965
+prach_detector_eco2,power_mw,67.2641
 prach_detector_eco2,setup_slack_ns,0.434509
 prach_detector_eco2,synth_cells,42716
 prach_detector_eco2,timed_endpoints,45558
@@ -54,7 +54,7 @@ prach_detector_eco3,exceptions,12
 prach_detector_eco3,hold_slack_ns,0.099263
 prach_detector_eco3,max_delays_ns,48.51
 prach_detector_eco3,period_ns,8.51
-prach_detector_eco3,power_mw,45.91
+prach_detector_eco3,power_mw,67.2779
 prach_detector_eco3,setup_slack_ns,0.435119
 prach_detector_eco3,synth_cells,42713
 prach_detector_eco3,timed_endpoints,45564
@@ -69,7 +69,7 @@ prach_detector_spares,exceptions,12
 prach_detector_spares,hold_slack_ns,0.098998
 prach_detector_spares,max_delays_ns,48.51
 prach_detector_spares,period_ns,8.51
-prach_detector_spares,power_mw,45.903
+prach_detector_spares,power_mw,67.271
 prach_detector_spares,setup_slack_ns,0.432669
 prach_detector_spares,synth_cells,42716
 prach_detector_spares,timed_endpoints,45558
