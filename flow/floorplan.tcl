@@ -194,7 +194,37 @@ set_io_pin_constraint -pin_names [port_names {slot_strobe result_*}] \
   -region [format "right:%.2f-%.2f" $pair_low $pair_high]
 set_io_pin_constraint -pin_names [port_names {clk ring_clk rst_n ring_in* ring_out* scan_* test_mode}] \
   -region [format "top:%.2f-%.2f" $gap_low $gap_high]
-place_pins -hor_layers Metal3 -ver_layers Metal4
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+  # A level that keeps another layout's pins places each from its list:
+  # layer and shape corners in um, one pin a line.
+  set placed 0
+  set list [open $::env(PIN_PLACES) r]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6 || [llength [get_ports -quiet [lindex $line 0]]] != 1} {
+      fail_stage "unread pin place line: $line"
+    }
+    lassign $line name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+    incr placed
+  }
+  close $list
+  set signal_ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$placed != $signal_ports} {
+    fail_stage "$placed pins placed from $::env(PIN_PLACES), the block has $signal_ports signal ports"
+  }
+  puts "Pins: $placed placed from $::env(PIN_PLACES)"
+} else {
+  place_pins -hor_layers Metal3 -ver_layers Metal4
+}
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]

@@ -51,8 +51,9 @@ lp-platform: $(LP_PLATFORM_DIR)/linked
 # The first close's stages, run by a make of their own on the derivative's
 # copy and the updated platform. LP_LAYOUT_VARS holds what the derivative
 # sets apart from the first close.
+LP_PIN_PLACES := flow/pins_release13.txt
 LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4" CTS_CLUSTER_DIAMETER=100 POWER_RECOVERY=100 \
-  HOLD_SCAN_LINKS=split
+  HOLD_SCAN_LINKS=split PIN_PLACES=$(LP_PIN_PLACES)
 LP_VARS = DESIGN_JSON=$(LP_JSON) RESULTS_DIR=$(LP_LAYOUT_DIR) PLATFORM_DIR=$(LP_PLATFORM_DIR) $(LP_LAYOUT_VARS)
 LP_STAGES := 1_synth.v 2_floorplan.odb 3_place.odb 4_1_cts.odb 4_cts.odb 5_route.odb 5_1_close.odb 6_final.odb
 
@@ -72,6 +73,15 @@ lp-layout: $(LP_LAYOUT_DIR)/6_final.odb
 # and the equivalence of its placed netlist, as CI runs the first close's.
 lp-ci-flow: $(LP_SOURCE_DIR)/patched $(LP_PLATFORM_DIR)/linked
 	$(MAKE) --no-print-directory ci-flow $(LP_VARS)
+
+# PINS
+# The derivative keeps release 1.3's pins. Their list is generated from
+# release 1.3's final layout by this rule and committed, so that the
+# derivative builds without the released levels.
+.PHONY: lp-pins
+lp-pins:
+	@test -f $(ECO3_RESULTS_DIR)/6_final.def || { echo "lp-pins: no release 1.3 layout $(ECO3_RESULTS_DIR)/6_final.def"; exit 1; }
+	python3 scripts/pin_places.py --def $(ECO3_RESULTS_DIR)/6_final.def --out $(LP_PIN_PLACES)
 
 # SPARES
 # Release 1.2's spare stage on the derivative's routed database: clusters of
