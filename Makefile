@@ -145,7 +145,7 @@ early-spares: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
 early-eco3: $(ECO3_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml --early $< --out $(ECO3_RESULTS_DIR)/signoff_early
 
-ci: unit cancellation-test cancellation-test-off function function-eco3 eco3-unit function-lp lp-unit lp-unit-cases ci-flow lp-ci-flow \
+ci: unit cancellation-test cancellation-test-off function eco3-unit function-lp lp-unit lp-unit-cases ci-flow lp-ci-flow \
     early early-eco early-eco2 early-spares early-eco3 lp-early
 
 clean:

@@ -18,12 +18,12 @@ endef
 
 # CLOCK TREE
 # A level may set the tree's buffers and the leaf clusters' diameter.
-export CTS_BUF_LIST CTS_CLUSTER_DIAMETER
+export CTS_BUF_LIST CTS_CLUSTER_DIAMETER CTS_MAX_SKEW
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(PRE_CTS_TCL)
 
 $(RESULTS_DIR)/4_1_cts.inputs: $(FLOW_LIB_FILES) FORCE
 	@mkdir -p $(@D)
-	@scripts/stage_inputs.sh $@ $(CTS_INPUTS) -- "$(PNR_VERSION)" $(if $(CTS_BUF_LIST),"tree $(CTS_BUF_LIST) $(CTS_CLUSTER_DIAMETER)")
+	@scripts/stage_inputs.sh $@ $(CTS_INPUTS) -- "$(PNR_VERSION)" $(if $(CTS_BUF_LIST),"tree $(CTS_BUF_LIST) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SKEW)")
 
 $(RESULTS_DIR)/4_1_cts.odb $(RESULTS_DIR)/4_1_cts.def &: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/4_1_cts.inputs
 	$(call back_stage,flow/cts.tcl,4_1_cts)

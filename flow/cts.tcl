@@ -87,8 +87,12 @@ if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne
   set cluster_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
 estimate_parasitics -placement
+set skew_limit {}
+if {[info exists ::env(CTS_MAX_SKEW)] && $::env(CTS_MAX_SKEW) ne ""} {
+  set skew_limit [list -max_skew $::env(CTS_MAX_SKEW)]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
+  -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter -apply_ndr none {*}$skew_limit
 report_cts
 
 # SMALL TREES
