@@ -198,6 +198,225 @@ What release 1.3 closed:
   ports and reads and clears the flag over the ring, on the RTL and on the
   final netlist.
 
+Targets and results of releases 1.0 to 1.3
+------------------------------------------
+
+The README's targets table held a column for each level up to release 1.3.
+It keeps release 1.3's and release 2.0's; the whole table stands here. The
+power row is sign-off's figure over the whole workload run as it was booked
+then; ``doc/integration.rst``, Power, restates every level over the window
+with the SRAM accesses counted.
+
+Figures of the first close and the ECO come from the release 1.0 runs R15
+and R16 at commit ``a3bf9d7``, and the release 1.1 run R20 at commit
+``6efcbb4`` and the release 1.2 run R25 at commit ``8600388`` gave the same
+on those two levels. Figures of release 1.1 come from R20
+(``runs/r20_release.rst``), and R25 gave the same on that level. Figures of
+release 1.2 come from R25 (``runs/r25_release.rst``) on the layout that R23
+and R24 signed off, whose DEF R25 rebuilt byte for byte, and which R28
+rebuilt byte for byte again with the three levels before it. Figures of
+release 1.3 come from R29 at commit ``f4e01a3`` (``runs/r28_release.rst``),
+on the layout that R27 signed off and R28 rebuilt byte for byte, and equal
+R27's.
+Setup is at the slow corner in ``func`` and hold at the fast corner, on
+extracted parasitics with 5% OCV, unless the row says otherwise. Port
+figures are the worst sign-off slack of each interface against its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - first close
+     - ECO, updated kit
+     - release 1.1, floor registers
+     - release 1.2, spare cells
+     - release 1.3, wrap flag
+   * - core clock 117.5 MHz, setup at slow, 1.08 V, 125 C
+     - 8.51 ns with 250 ps uncertainty
+     - +0.722 ns
+     - +0.431 ns
+     - +0.435 ns
+     - +0.433 ns
+     - +0.435 ns
+   * - hold at fast and slow, both modes
+     - 50 ps uncertainty
+     - +0.095 ns at fast
+     - +0.099 ns at fast
+     - +0.099 ns at fast
+     - +0.099 ns at fast
+     - +0.099 ns at fast
+   * - scan shift at 25 MHz, ring clock at 20 MHz
+     - 40 ns and 50 ns
+     - +27.74 ns setup in ``shift``
+     - +27.76 ns setup in ``shift``
+     - +27.77 ns setup in ``shift``
+     - +27.77 ns setup in ``shift``
+     - +27.77 ns setup in ``shift``
+   * - sample bus input delay
+     - 3.83 ns
+     - setup +2.884 ns, hold +0.228 ns
+     - setup +2.977 ns, hold +0.178 ns
+     - setup +2.916 ns, hold +0.201 ns
+     - setup +2.916 ns, hold +0.201 ns
+     - within 2 ps of release 1.2 at each corner (``make eco3-port-timing``)
+   * - east port input and output delay
+     - 5.53 ns each
+     - ``slot_strobe`` +1.368 ns, ``result_ready`` +0.722 ns, outputs
+       +1.907 ns, hold +0.164 ns
+     - ``slot_strobe`` +1.456 ns, ``result_ready`` +1.145 ns, outputs
+       +1.873 ns, hold +0.172 ns
+     - ``slot_strobe`` +1.462 ns, ``result_ready`` +1.151 ns, outputs
+       +1.866 ns, hold +0.174 ns
+     - ``slot_strobe`` +1.462 ns, ``result_ready`` +1.151 ns, outputs
+       +1.866 ns, hold +0.174 ns
+     - within 2 ps of release 1.2 at each corner
+   * - ring input and output delay
+     - 20 ns
+     - setup +28.507 ns, hold +0.095 ns (``ring_in``)
+     - setup +28.430 ns, hold +0.099 ns (``ring_in``)
+     - setup +28.430 ns, hold +0.099 ns (``ring_in``)
+     - setup +28.430 ns, hold +0.099 ns (``ring_in``)
+     - within 2 ps of release 1.2 at each corner
+   * - SRAM read data registered at the macro
+     - within 30 um of the pin
+     - all 640 read registers, farthest 24.5 um
+     - same places
+     - same places
+     - same places
+     - same places
+   * - SRAM clock advance over the launching registers
+     - 1.1 ns at slow, 0.5 ns at fast
+     - 1.427 to 1.661 ns, 0.549 to 0.732 ns
+     - 1.435 to 1.680 ns, 0.544 to 0.755 ns
+     - 1.435 to 1.680 ns, 0.544 to 0.760 ns
+     - 1.435 to 1.680 ns, 0.544 to 0.760 ns
+     - 1.435 to 1.680 ns, 0.544 to 0.760 ns
+   * - rectangle, 3:2, starting utilization 53%, outline frozen
+     - die at most 4,493,100 um2
+     - 2,589.60 x 1,735.02 um (4,493,008 um2), 53.0% at synthesis
+     - same outline (``[frozen]``)
+     - same outline (``[frozen]``), 59.0% placed
+     - same outline (``[frozen]``), 59.7% placed with the spares
+     - same outline and cells (``[frozen]`` ``base_layers``)
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2
+       free
+     -
+     - ``routing`` and ``grid`` pass, nothing on TopMetal2
+     - TopMetal1 and TopVia1 unchanged (``[frozen]``)
+     - TopMetal1 and TopVia1 unchanged (``[frozen]``)
+     - TopMetal1 and TopVia1 unchanged (``[frozen]``)
+     - base layers, TopMetal1 and TopVia1 unchanged (``[frozen]``)
+   * - static IR drop per rail
+     - 3%
+     - 0.055% (0.661 mV) on VDD, 0.046% on VSS
+     - 0.058% (0.69 mV) on VDD, 0.048% on VSS
+     - 0.057% (0.681 mV) on VDD, 0.048% on VSS
+     - 0.057% (0.681 mV) on VDD, 0.048% on VSS
+     - 0.057% (0.681 mV) on VDD, 0.048% on VSS
+   * - both passes out within 90,000 cycles of the last window sample
+     - 90,000 cycles
+     - 79,836 cycles (workload run)
+     - same RTL
+     - 79,836 cycles, patched RTL
+     - same netlist as release 1.1
+     - 79,836 cycles, patched RTL
+   * - port registers at their pins
+     - 150 um
+     - 71 of 71 within
+     - same places
+     - 71 of 71 within
+     - 71 of 71 within
+     - 71 of 71 within
+   * - correlator lanes
+     - 2 to 3
+     - 2 (``LANES`` = 2), and a bench of 3 (``make lanes3``)
+     - same RTL
+     - same, and the patch leaves the lanes as they are
+     - same
+     - same
+   * - cells: synthesis's count of every instance (the ten SRAMs included),
+       sign-off's ``synth_cells`` (standard cells) and ``logic_cells``
+       (buffers and ties aside)
+     - about 43,800 planned at ``LANES`` = 2 (corrected by R01), ceiling
+       62,000
+     - 43,805, 43,795 and 41,227 (synthesis log of R15, sign-off of R15)
+     - same netlist, 386 cells changed by sign-off's count
+     - 42,726, 42,716 and 40,200 for the patched RTL (synthesis log and
+       sign-off of R20), 592 cells changed by sign-off's count
+     - release 1.1's netlist, and 2,049 spare instances placed (1,534
+       spares and 515 ties): 58,928 placed cells against 56,879, 1,806
+       changed by sign-off's count
+     - 42,713 standard cells for the patched RTL (sign-off), 0 cells changed by
+       sign-off's count, 13 spares hooked up
+   * - late kit update: banned cells left
+     - none
+     - 124 delay gates and 6 drive-16 cells (before the update)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - instances changed by each ECO, fill aside
+     - under 10%; release 1.1 at most 1,500 by sign-off's count
+     -
+     - 369 of 56,452 (0.65%)
+     - 588 of 56,655 (1.04%)
+     - 2,049 of 56,889 added, none moved, resized or removed; at
+       most 2,200 by sign-off's count
+     - 0 added, removed, resized or moved; 13 spares and 2 cells with moved
+       pins (at most 0 by sign-off's count), 43 nets rerouted (at most 82)
+   * - FLOOR_1 and FLOOR_2: new flops' clock against the register file's
+     - 0.10 ns
+     -
+     -
+     - +0.075 ns at slow, +0.026 ns at fast (64 flops, 4 gates)
+     - same flops
+     - same flops
+   * - ``clk`` scan chains within 2% of each other
+     - 2%
+     - 1,474 to 1,475 flops
+     - same chains
+     - 1,474 to 1,490 flops (1.09%)
+     - same chains, spares off them
+     - 1,474 to 1,490 flops, chain 6 at 1,476 with the flag's flop
+   * - drivers below 90% of their capacitance and slew limits
+     - 90%
+     - 79.4% and 71.8% at slow (R09 parasitics, same layout)
+     - 81.1% and 72.9% at slow (R14, same layout)
+     - 80.7% and 73.1% at slow (R22c on R20's parasitics, and R25)
+     - 80.7% and 73.1% at slow (R25 parasitics)
+     - 80.7% and 73.1% at slow (R29 parasitics)
+   * - power on the workload, typical corner
+     -
+     - 45.05 mW
+     - 45.88 mW
+     - 45.90 mW
+     - 45.90 mW
+     - 45.91 mW
+   * - hand-off views read back, Liberty against flat timing
+     - 20 ps
+     - worst 6.6 ps of 72 arcs
+     - worst 6.7 ps of 72 arcs
+     - worst 6.7 ps of 72 arcs
+     - worst 6.7 ps of 72 arcs
+     - worst 6.7 ps of 72 arcs
+   * - spare clusters: every logic cell within 250 um of a whole cluster
+     - 250 um, pitch 200 um
+     -
+     -
+     -
+     - 81 clusters of 18 spares and a bank of 32 flops, worst 220.8 um
+     - 13 spares of the bank used, 1,521 left, cover unchanged (220.8 um)
+   * - the previous release's clock wiring and insertion delay
+     - unchanged
+     -
+     -
+     -
+     - 0 of 4,606 clock nets rewired, insertion equal at slow, typical and
+       fast
+     - 1 of 4,606 clock nets rewired (the leaf that gains the flop), insertion
+       within 1 ps at slow, typical and fast
+
 Open points
 -----------
 

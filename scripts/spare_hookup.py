@@ -249,7 +249,7 @@ def length(group, net):
 
 
 def nearest(group, nets, count):
-    roomy = [net for net in nets if len(loads[net]) < FANOUT_LIMIT]
+    roomy = [net for net in nets if len(loads[net]) < FANOUT_LIMIT] or nets
     return sorted(roomy, key=lambda net: (length(group, net), net))[:count]
 
 
@@ -270,9 +270,13 @@ kinds = [
     ("core_rst_n", reset_nets["core_rst_n"], args.nearest, None),
     ("scan_en", scan_nets, args.nearest, None),
 ]
-empty = [kind for kind, nets, _, _ in kinds if not [net for net in nets if len(loads[net]) < FANOUT_LIMIT]]
-if empty:
-    fail(f"no net with room found for {' '.join(empty)}")
+missing = [kind for kind, nets, _, _ in kinds if not nets]
+if missing:
+    fail(f"no net found for {' '.join(missing)}")
+# A kind whose nets are all at the fanout limit, as a tree with full leaves
+# has them, lists its nearest nets with no room: a change there splits the
+# net's loads with a spare buffer of the group.
+full = {kind: len(nets) for kind, nets, _, _ in kinds if not [net for net in nets if len(loads[net]) < FANOUT_LIMIT]}
 
 
 # NEAREST LOGIC CELL
@@ -327,6 +331,9 @@ except OSError as error:
 
 # HOOKUP LIST
 lines = [header, "# group centre_x_um centre_y_um kind rank net loads room length_um gate enable\n"]
+for kind, count in full.items():
+    lines.append(f"# {kind}: all {count} nets at the fanout limit of {FANOUT_LIMIT}; a change splits the loads "
+                 f"of the nearest one with a spare buffer of the group\n")
 for group in sorted(groups, key=group_order):
     x, y = centres[group]
     for kind, nets, count, tree in kinds:

@@ -1,0 +1,153 @@
+R31 to R33 Release 2.0, the low-power derivative
+================================================
+
+R31 measured the released levels over the power window with the SRAM
+accesses counted, R32 made the derivative ``prach_detector_lp`` and judged
+each measure by sign-off's power over the window, and R33 is the
+derivative's first whole sign-off. Powers are over the window 896,000 to
+3,562,557.44 ns at typical, "counted" with the generated ``macro_mw``.
+
+R31: the released levels
+------------------------
+
+Commits d9a5888 to f277896. A monitor bound to every macro counted the
+accesses of each level's workload on its RTL, sign-off's power ran over the
+window (``signoff run --only power,ir --record``), and
+``scripts/sram_access.py`` wrote each level's correction. Every released
+level's RTL gives the same counts, 137,760 reads and 2,696 writes a buffer
+macro, so ``macro_mw`` is 1.6400 on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run, booked
+     - window, booked
+     - window, counted
+     - IR drop
+   * - ``prach_detector``
+     - 45.05 mW
+     - 49.93 mW
+     - 66.33 mW
+     - 0.058%
+   * - ``prach_detector_eco``
+     - 45.88 mW
+     - 50.83 mW
+     - 67.23 mW
+     - 0.060%
+   * - ``prach_detector_eco2``
+     - 45.90 mW
+     - 50.86 mW
+     - 67.26 mW
+     - 0.059%
+   * - ``prach_detector_spares``
+     - 45.90 mW
+     - 50.87 mW
+     - 67.27 mW
+     - 0.059%
+   * - ``prach_detector_eco3``
+     - 45.91 mW
+     - 50.88 mW
+     - 67.28 mW
+     - 0.059%
+
+Release 1.3 by group (``scripts/power_breakdown.py``): SRAMs 29.72 mW
+counted (13.32 booked), flip-flops 22.53, clock buffers 9.48, clock gates
+0.25, logic 3.24, repair buffers and inverters 2.05. By unit: ``u_buffer``
+35.10 mW, the tree's ``clkbuf_*`` 9.15, ``u_lane[1]`` 7.06, ``u_lane[0]``
+6.98, ``u_cancel`` 2.49. The counted reads divided by the window's cycles
+equal sign-off's ``A_REN`` duty on the final netlist to six digits
+(0.439645 on each buffer macro), which ties the RTL count to the netlist run.
+
+R32: the derivative's measures
+------------------------------
+
+Each layout ran the whole flow from synthesis on the updated kit (about 4
+minutes to the final database on 8 threads) and sign-off's power check
+(about 13 minutes). The RTL measures (buffer split by phase, one-phase
+gain groups, gated request registers, lane input registers loading on a
+returned read) are one patch and were measured together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SRAMs
+     - flip-flops
+     - clock buffers
+     - logic and repair
+     - total counted
+   * - release 1.3 (budget start)
+     - 29.72
+     - 22.53
+     - 9.48
+     - 5.54
+     - 67.28
+   * - r1: the RTL patch, release 1.3's tree (buf_2/4/8, leaf clusters of 50 um)
+     - 15.79
+     - 16.95
+     - 7.73
+     - 5.29
+     - 45.76
+   * - d100: leaf clusters of 100 um
+     - 15.79
+     - 16.94
+     - 7.38
+     - 5.27
+     - 45.38
+   * - r2: d100, sizing down on the routes, write flag reset
+     - 15.79
+     - 16.50
+     - 7.54
+     - 5.40
+     - 45.23
+   * - b24: r2 with buf_2 and buf_4 only in the tree
+     - 15.79
+     - 16.60
+     - 6.55
+     - 5.33
+     - 44.28
+   * - final: b24 with the spares (R33's layout)
+     - 15.79
+     - 16.60
+     - 6.56
+     - 5.33
+     - 44.28
+
+Against the plan's budgets (design review V2): the phase split and the
+gating took 13.9 mW off the SRAMs (budget 13.6) and 5.6 mW off the flops
+(budget 2.0 + 1.2 + 2 + 0.4 = 5.6); the tree took 2.9 mW off the clock
+buffers (budget 2), 1.2 mW of it by the tree settings alone; sizing down
+took 0.15 mW (budget 0.5). The derivative's clock tree has 3,047 buffers
+for 10,408 register clock pins (0.29 a sink, release 1.3 0.43), a mean leaf
+fill of 4.6 of 8 (release 1.3 3.0), and by level (``scripts/
+clock_tree_levels.py``): root to the gates 1.52 mW, the 138 gates 0.28,
+their subtrees 3.43, free-running leaves 1.26 (471 sinks, release 1.3
+1,721), SRAM branch 0.31.
+
+Failures on the way, each with its fix:
+
+- Leaf clusters of 150 um: hold repair at routing put a buffer ahead of
+  ``u_buffer.sram[2]/A_DIN[32]``, which the flow refuses. The same happened
+  in r2 at 100 um on ``sram[0]/A_DIN[32]``: the request registers now sit
+  behind their own gate, and a scan link from a request net missed hold.
+  ``HOLD_SCAN_LINKS = split`` keeps the request nets held and gives such a
+  link a buffer at its scan input; r2 then routed with none needed.
+- The access count refused map macro 0: its write flag sat behind the
+  request gate without a reset and was unknown for 52,428 cycles of the
+  window. The write flag now resets (commit 4bcff89).
+- The spare cover check failed on the derivative (clusters c08 and c59, one
+  flop each over 50 um from the centre; two logic cells beyond 250 um of a
+  whole cluster). The legalizer on the routed layout moved flops out of free
+  gaps by up to 129 um; a pitch of 180 or 190 um, or more room reserved,
+  failed too. With planned gaps the cells start in free gaps that the
+  covering script chose and stay there, and the check passes (commit
+  d77b607).
+
+The derivative's own checks on the final layout (``make lp-checks``): the
+floorplan check against release 1.3 (10 macros, keep-outs, pins, layers,
+chains), clock advance, port registers (71 within 150 um), read registers,
+nothing on TopMetal2, spare cover and structure (83 clusters, the bank's 12
+clock nets typed CLOCK), wiring against the pre-spare layout, the scan flush
+(chains of 1,486 and 1,487 flops and one of 73) and the four-state reset all
+passed, and the buffer bench passed and failed on its three broken copies.
