@@ -59,6 +59,20 @@ prach_detector_eco3,setup_slack_ns,0.435119
 prach_detector_eco3,synth_cells,42713
 prach_detector_eco3,timed_endpoints,45564
 prach_detector_eco3,wire_length_um,5.10521e+06
+prach_detector_lp,bench_latency_cycles,79836
+prach_detector_lp,cell_area_um2,1.11547e+06
+prach_detector_lp,core_area_um2,4.39975e+06
+prach_detector_lp,die_area_um2,4.49301e+06
+prach_detector_lp,excepted_endpoints,3158
+prach_detector_lp,exceptions,12
+prach_detector_lp,hold_slack_ns,0.1049
+prach_detector_lp,max_delays_ns,48.51
+prach_detector_lp,period_ns,8.51
+prach_detector_lp,power_mw,45.701
+prach_detector_lp,setup_slack_ns,0.31334
+prach_detector_lp,synth_cells,43916
+prach_detector_lp,timed_endpoints,46398
+prach_detector_lp,wire_length_um,5.18173e+06
 prach_detector_spares,bench_latency_cycles,79836
 prach_detector_spares,cell_area_um2,1.12429e+06
 prach_detector_spares,core_area_um2,4.39975e+06
