@@ -651,6 +651,99 @@ the SDC views are chosen afresh, as in release 1.2. The free spares left for
 a later change are in ``eco/spare_inventory.txt`` and
 ``eco/spare_hookup.txt``, and the used ones in ``eco/spare_used.txt``.
 
+Release 2.0
+-----------
+
+Release 2.0 is a drop-in for release 1.3: the low-power derivative
+``prach_detector_lp`` has release 1.3's ports, registers, records and
+function, its pins, pin order, outline, macro places and TopMetal1 and
+TopVia1 grid, and its own standard cells and wiring (the specification,
+Release 2.0 low-power derivative). Sign-off's ``frozen`` check holds ports,
+pins, pin order, outline, TopMetal1 and TopVia1 against release 1.3's final
+DEF, and the abstract's size and all 109 pins equal release 1.3's
+(``make lp-lef``). For the chip it changes:
+
+- the GDS, the netlist, the Liberty models, SPEF and SDC views, which come
+  from ``build/prach_detector_lp/views/`` and replace release 1.3's set
+  whole; the chip's TopMetal2 straps and floorplan stay,
+- the abstract's antenna figures on 81 of its pins, which the chip's
+  antenna check reads anew; the pin shapes themselves are release 1.3's,
+- the clock insertion delay, which the chip balances its three copies to:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - corner
+       - release 1.3
+       - release 2.0
+     * - ``clk``
+       - slow
+       - 2.645 ns
+       - 2.889 ns
+     * - ``clk``
+       - typical
+       - 1.680 ns
+       - 1.826 ns
+     * - ``clk``
+       - fast
+       - 1.134 ns
+       - 1.228 ns
+     * - ``ring_clk``
+       - slow
+       - 0.792 ns
+       - 0.523 ns
+     * - ``ring_clk``
+       - typical
+       - 0.503 ns
+       - 0.336 ns
+     * - ``ring_clk``
+       - fast
+       - 0.343 ns
+       - 0.231 ns
+
+- the scan chains: 10,481 scan flops in seven ``clk`` chains of 1,486 and
+  1,487 flops and one ``ring_clk`` chain of 73, on the same ports,
+- the search time for odd window lengths, which costs one lane group more
+  a pass (the interface note); at even lengths and on the workload the
+  latency is release 1.3's, 79,836 cycles.
+
+Power over two whole slots of the workload at typical, with the SRAM
+accesses counted (Power, above; R34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.3 (R31)
+     - release 2.0 (R34)
+   * - SRAMs
+     - 29.72 mW
+     - 15.79 mW
+   * - flip-flops
+     - 22.53 mW
+     - 16.59 mW
+   * - clock buffers and gates
+     - 9.74 mW
+     - 7.89 mW
+   * - logic, repair buffers and inverters
+     - 5.29 mW
+     - 5.43 mW
+   * - one copy
+     - 67.28 mW
+     - 45.70 mW
+   * - three copies
+     - 201.8 mW
+     - 137.1 mW
+
+Three copies of the derivative draw 137.1 mW against the 138 mW that the
+chip was given. The goal for one copy is 46.0 mW, so a copy has 0.30 mW in
+hand; the SRAM energies are the macro's typical Liberty and glitch power is
+left out, so the figures are estimates of that kind. Static IR drop is
+0.046% on VDD. The spares are release 1.2's plan on the new layout (84
+clusters and the bank, the bank's clock nets typed CLOCK), with their lists
+in ``eco/lp/``.
+
 Closes and views
 ----------------
 

@@ -198,6 +198,55 @@ What release 1.3 closed:
   ports and reads and clears the flag over the ring, on the RTL and on the
   final netlist.
 
+Release 2.0
+-----------
+
+Release 2.0 is the low-power derivative ``prach_detector_lp``, a new
+implementation of release 1.3's function from RTL on the updated kit, pin for
+pin with release 1.3. Its RTL is release 1.3's patched copy with
+``eco/rtl_lp.patch`` (``doc/specification.rst``, Release 2.0 low-power
+derivative): the buffer is split by phase, so each buffer macro runs half of
+the reads, the SRAM wrappers gate their request registers and reset their
+enable and write flag, and each lane's input register loads only on a
+returned read. The locked bench passes on it unchanged, with the workload's
+latency at 79,836 cycles as before.
+
+Every power figure of the project is now sign-off's power over one window of
+two whole slots with the SRAM accesses counted (``doc/integration.rst``,
+Power). Release 1.3 draws 67.28 mW there, and the derivative 45.70 mW
+against the goal of 46.0.
+
+The layout keeps release 1.3's outline, macro places, rows, grid and pins
+(``flow/pins_release13.txt``, generated from release 1.3's final DEF), and
+places the standard cells anew. Its clock tree takes leaf clusters of 100 um
+(2,714 buffers for 10,408 sinks against release 1.3's 4,442), cells with
+setup slack are sized down on the routes, and release 1.2's spare stage adds
+84 clusters of 18 and the bank of 32 flops, whose 12 clock nets are
+typed CLOCK; each spare starts in a gap that the covering script planned for
+it. The inventory and hookup list are ``eco/lp/spare_inventory.txt`` and
+``eco/lp/spare_hookup.txt`` (``make lp-list``).
+
+R34, the derivative's whole sign-off at commit ``c90f5ca``, gave SIGNOFF
+PASS with 30 checks (setup +0.313 ns, hold +0.105 ns, 45.70 mW, IR 0.046%),
+and its project checks passed (``make lp-checks``): the floorplan check
+against release 1.3, the layout checks, the spare checks, the scan flush
+through all eight chains and the four-state reset. ``make lp-views lp-lef``
+wrote its views, and its abstract's size and all 109 pins equal release
+1.3's. R35 is the release run: ``make signoff`` over all six levels from a
+clean clone of ``c90f5ca`` (``runs/r31_low_power.rst``).
+
+What release 2.0 closed:
+
+- Power over the window with the accesses counted, on every level, and the
+  released levels' figures restated (design review U2, U4, V2, V4).
+- The derivative within 46.0 mW, pin for pin (U1, U3, U5, V1, V3, V5).
+- The bank's clock nets typed CLOCK on the derivative (release 1.3's R7).
+- The README shortened, with the release narratives here, and
+  ``doc/eco3.png`` captioned with what it draws (``doc/eco.rst``).
+
+The runs that decided the measures, with the power table of each, are in
+``runs/r31_low_power.rst``.
+
 Targets and results of releases 1.0 to 1.3
 ------------------------------------------
 

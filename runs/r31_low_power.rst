@@ -74,7 +74,7 @@ returned read) are one patch and were measured together.
    * - layout
      - SRAMs
      - flip-flops
-     - clock buffers
+     - clock buffers (and gates in R34)
      - logic and repair
      - total counted
    * - release 1.3 (budget start)
@@ -107,12 +107,30 @@ returned read) are one patch and were measured together.
      - 6.55
      - 5.33
      - 44.28
-   * - final: b24 with the spares (R33's layout)
+   * - R33: b24 with release 1.3's pins and the spares
      - 15.79
-     - 16.60
-     - 6.56
-     - 5.33
-     - 44.28
+     - 
+     - 
+     - 
+     - 45.03
+   * - A: R33 with buf_8 in the tree again
+     - 15.79
+     - 
+     - 
+     - 
+     - 45.70
+   * - B: R33 with the tree's skew bounded at 0.1 ns
+     - 15.79
+     - 
+     - 
+     - 
+     - 45.76
+   * - R34: A with the spares, the final layout
+     - 15.79
+     - 16.59
+     - 7.89
+     - 5.43
+     - 45.70
 
 Against the plan's budgets (design review V2): the phase split and the
 gating took 13.9 mW off the SRAMs (budget 13.6) and 5.6 mW off the flops
@@ -144,10 +162,57 @@ Failures on the way, each with its fix:
   covering script chose and stay there, and the check passes (commit
   d77b607).
 
+R33 and R34: pins, hold buffers and the final tree
+---------------------------------------------------
+
+The layouts above placed their pins anew. A whole sign-off begun on layout
+b24 had passed 20 checks when the views showed pins that differed from
+release 1.3's everywhere (``slot_strobe`` at y = 777.32 um against
+1,103.24), which ``frozen`` on pins and ``make lp-lef`` refuse, and it was
+stopped. Commit 12de8d6 places the pins from ``flow/pins_release13.txt``,
+generated from release 1.3's final DEF. On that layout R33 gave SIGNOFF PASS
+with 30 checks and 45.03 mW, but its tree of buf_2 and buf_4 (latency 3.13
+to 3.35 ns at slow, skew 225 ps) left scan links between branches up to
+0.33 ns short of hold in ``shift`` (469 endpoints at routing): repair put in
+4,815 hold buffers, 35,800 um2, and the floorplan check's utilization came
+to 60.12% against its 60%. Two trees were tried at routing, each with the
+pins: A, buf_8 allowed again (1,247 hold buffers, 59.46%, 45.70 mW), and B,
+buf_2 and buf_4 with the skew bounded at 0.1 ns (2,081 hold buffers,
+59.73%, 45.76 mW). A was taken (commit c55e4f3).
+
+R34 is the whole sign-off of that final layout at commit c90f5ca: SIGNOFF
+PASS with 30 checks, recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   figures: bench_latency_cycles=79836 synth_cells=43916 die_area_um2=4.493e+06
+     cell_area_um2=1.1155e+06 wire_length_um=5.1817e+06 power_mw=45.701
+     setup_slack_ns=0.31334 hold_slack_ns=0.1049
+   SIGNOFF PASS prach_detector_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its tree has 2,714 buffers for 10,408 register clock pins (0.26 a sink), a
+mean leaf fill of 5.6 of 8, and by level: root to the gates 2.25 mW, the
+138 gates 0.28, their subtrees 3.63, free-running leaves 1.40, SRAM branch
+0.32. Clock insertion at slow, typical and fast is 2.889, 1.826 and
+1.228 ns (release 1.3: 2.645, 1.680 and 1.134).
+
 The derivative's own checks on the final layout (``make lp-checks``): the
 floorplan check against release 1.3 (10 macros, keep-outs, pins, layers,
 chains), clock advance, port registers (71 within 150 um), read registers,
-nothing on TopMetal2, spare cover and structure (83 clusters, the bank's 12
-clock nets typed CLOCK), wiring against the pre-spare layout, the scan flush
-(chains of 1,486 and 1,487 flops and one of 73) and the four-state reset all
-passed, and the buffer bench passed and failed on its three broken copies.
+nothing on TopMetal2, spare cover and structure (84 clusters, worst
+211.4 um, the bank's 12 clock nets typed CLOCK), wiring against the
+pre-spare layout, the scan flush (chains of 1,486 and 1,487 flops and one of
+73) and the four-state reset all passed, and the buffer bench passed and
+failed on its three broken copies. The abstract's size and all 109 pins
+equal release 1.3's.
+
+CI on a clean clone of commit ec95301, with an empty ``HOME``, passed in
+23.6 minutes on a loaded machine. The early runs of the four ECO levels
+still end SIGNOFF OPEN on ``exceptions`` (their ``tool:`` rows, tried again
+on sign-off 1.6d), and the derivative's early run on its placed DEF passes.

@@ -317,3 +317,48 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.124
      - ``r28_release.rst``
+   * - R31
+     - f277896
+     - power over the window, accesses counted: ``--only power,ir --record``
+       on the five released levels (66.33 to 67.28 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r31_low_power.rst``
+   * - R32
+     - 79bbf28 to c55e4f3
+     - derivative: layouts r1, d100, r2, b24, A and B through GDS, sign-off's
+       power on each (45.76 down to 44.28 mW before the pin fix)
+     - +0.39 to +0.42 (flow)
+     - 0
+     - met
+     - none
+     - 0 (router)
+     - 
+     - ``r31_low_power.rst``
+   * - R33
+     - 12de8d6
+     - derivative with release 1.3's pins, tree of buf_2 and buf_4: whole
+       sign-off (SIGNOFF PASS 30, 45.03 mW), utilization 60.12% over the
+       floorplan check's 60%
+     - +0.277
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 1.144
+     - ``r31_low_power.rst``
+   * - R34
+     - c90f5ca
+     - derivative, final layout: whole sign-off (SIGNOFF PASS 30, 45.70 mW)
+       and ``make lp-checks``
+     - +0.313
+     - 0
+     - +0.105
+     - none
+     - 0
+     - 1.115
+     - ``r31_low_power.rst``
