@@ -210,7 +210,8 @@ nothing on TopMetal2, spare cover and structure (84 clusters, worst
 pre-spare layout, the scan flush (chains of 1,486 and 1,487 flops and one of
 73) and the four-state reset all passed, and the buffer bench passed and
 failed on its three broken copies. The abstract's size and all 109 pins
-equal release 1.3's.
+equal release 1.3's, and the views read back as the chip reads them (``make
+lp-views-check``): Liberty against flat timing within 7.5 ps over 72 arcs.
 
 CI on a clean clone of commit ec95301, with an empty ``HOME``, passed in
 23.6 minutes on a loaded machine. The early runs of the four ECO levels
