@@ -217,3 +217,90 @@ CI on a clean clone of commit ec95301, with an empty ``HOME``, passed in
 23.6 minutes on a loaded machine. The early runs of the four ECO levels
 still end SIGNOFF OPEN on ``exceptions`` (their ``tool:`` rows, tried again
 on sign-off 1.6d), and the derivative's early run on its placed DEF passes.
+
+Power by unit
+-------------
+
+Both tables are written by ``scripts/power_breakdown.py`` from sign-off's
+per-instance report and the level's access table: release 1.3 from its R31
+power run, the derivative from R34. Cells without a unit, such as the
+tree's buffers and the repair buffers, stand in rows of their own by name.
+
+.. table:: Release 1.3 over the power window, by unit
+
+   ===========================  =======  ===========  =====================
+   unit                           cells  sign-off mW  with SRAM accesses mW
+   ===========================  =======  ===========  =====================
+   u_buffer                       4,130       19.030                 35.104
+   clkbuf_* (top)                 4,456        9.147                  9.147
+   u_lane[1]                      7,932        7.057                  7.057
+   u_lane[0]                      7,921        6.977                  6.977
+   u_cancel                      11,746        2.489                  2.489
+   rebuffer_* (top)               5,477        1.777                  1.777
+   u_transform                    5,846        1.665                  1.665
+   u_map                            795        0.762                  1.088
+   u_sequencer                    1,229        0.383                  0.383
+   sram_clock_* (top)                15        0.305                  0.305
+   u_code                           195        0.301                  0.301
+   u_capture                        219        0.227                  0.227
+   u_peak                         1,456        0.123                  0.123
+   u_ring                           989        0.111                  0.111
+   max_cap_* (top)                  101        0.107                  0.107
+   u_result                         748        0.085                  0.085
+   remap_* (top)                    510        0.082                  0.082
+   fanout_* (top)                 1,653        0.058                  0.058
+   load_slew_* (top)                225        0.053                  0.053
+   hold_* (top)                     764        0.040                  0.040
+   synthesized cells (top)          179        0.038                  0.038
+   register_tree_delay_* (top)        5        0.029                  0.029
+   u_rst_clk                          2        0.010                  0.010
+   input_* (top)                     54        0.007                  0.007
+   spare_* (top)                  2,049        0.005                  0.005
+   core_reset_q_* (top)               1        0.005                  0.005
+   output_* (top)                    50        0.003                  0.003
+   u_rst_ring                         3        0.002                  0.002
+   eco_* (top)                        8        0.000                  0.000
+   reset_tree_* (top)               180        0.000                  0.000
+   FILLER_* (top)               139,042        0.000                  0.000
+   total                        197,980       50.878                 67.278
+   ===========================  =======  ===========  =====================
+
+.. table:: prach_detector_lp over the window (R34), by unit
+
+   ===========================  =======  ===========  =====================
+   unit                           cells  sign-off mW  with SRAM accesses mW
+   ===========================  =======  ===========  =====================
+   u_buffer                       3,526        6.164                 17.816
+   clkbuf_* (top)                 2,708        7.256                  7.256
+   u_lane[1]                      7,678        6.330                  6.330
+   u_lane[0]                      7,680        6.200                  6.200
+   u_cancel                      11,902        1.956                  1.956
+   rebuffer_* (top)               6,050        1.775                  1.775
+   u_transform                    5,827        1.688                  1.688
+   u_map                            680        0.128                  0.453
+   u_sequencer                    1,232        0.391                  0.391
+   remap_* (top)                  1,209        0.336                  0.336
+   sram_clock_* (top)                15        0.317                  0.317
+   u_code                           189        0.300                  0.300
+   u_capture                        220        0.228                  0.228
+   load_slew_* (top)                327        0.137                  0.137
+   u_peak                         1,451        0.122                  0.122
+   u_ring                           965        0.115                  0.115
+   u_result                         759        0.085                  0.085
+   max_cap_* (top)                   88        0.043                  0.043
+   hold_* (top)                   1,247        0.041                  0.041
+   register_tree_delay_* (top)        6        0.035                  0.035
+   fanout_* (top)                   671        0.029                  0.029
+   synthesized cells (top)          183        0.019                  0.019
+   u_rst_clk                          2        0.010                  0.010
+   input_* (top)                     53        0.006                  0.006
+   core_reset_q_* (top)               1        0.005                  0.005
+   output_* (top)                    50        0.003                  0.003
+   u_rst_ring                         3        0.002                  0.002
+   spare_* (top)                  2,121        0.000                  0.000
+   reset_tree_* (top)               197        0.000                  0.000
+   u_cancel_feedback_q_* (top)        1        0.000                  0.000
+   ANTENNA_* (top)                    1        0.000                  0.000
+   FILLER_* (top)               140,502        0.000                  0.000
+   total                        197,544       33.723                 45.701
+   ===========================  =======  ===========  =====================
