@@ -214,7 +214,8 @@ equal release 1.3's, and the views read back as the chip reads them (``make
 lp-views-check``): Liberty against flat timing within 7.5 ps over 72 arcs.
 
 CI on a clean clone of commit ec95301, with an empty ``HOME``, passed in
-23.6 minutes on a loaded machine. The early runs of the four ECO levels
+23.6 minutes on a loaded machine, and on one of c751866, without
+``function-eco3``, in 15.8 minutes beside the release run. The early runs of the four ECO levels
 still end SIGNOFF OPEN on ``exceptions`` (their ``tool:`` rows, tried again
 on sign-off 1.6d), and the derivative's early run on its placed DEF passes.
 
