@@ -219,6 +219,15 @@ CI on a clean clone of commit ec95301, with an empty ``HOME``, passed in
 still end SIGNOFF OPEN on ``exceptions`` (their ``tool:`` rows, tried again
 on sign-off 1.6d), and the derivative's early run on its placed DEF passes.
 
+R35: the release run
+--------------------
+
+A clean clone of c90f5ca with an empty ``build/`` ran ``make signoff
+NUM_CORES=8`` over all six levels, from 16:41. The first four gave SIGNOFF
+PASS (30, 31, 31, 31) with their project checks passing, and their DEFs were
+equal byte for byte to release 1.3's run (R30), though the layout scripts now
+carry the derivative's options.
+
 Power by unit
 -------------
 
