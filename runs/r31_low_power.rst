@@ -223,10 +223,24 @@ R35: the release run
 --------------------
 
 A clean clone of c90f5ca with an empty ``build/`` ran ``make signoff
-NUM_CORES=8`` over all six levels, from 16:41. The first four gave SIGNOFF
-PASS (30, 31, 31, 31) with their project checks passing, and their DEFs were
-equal byte for byte to release 1.3's run (R30), though the layout scripts now
-carry the derivative's options.
+NUM_CORES=8`` over all six levels in 11,029 s. Every level gave SIGNOFF PASS
+and every project check after it passed, among them the scan flush and the
+four-state reset on each level's netlist:
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_spares: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_eco3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+The five released levels' DEFs were equal byte for byte to release 1.3's run
+(R30), though the layout scripts now carry the derivative's options, and the
+derivative's DEF was equal byte for byte to R34's, so R34's figures are the
+release run's. The record check now passes on every level with the
+restated power.
 
 Power by unit
 -------------

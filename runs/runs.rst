@@ -362,3 +362,14 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.115
      - ``r31_low_power.rst``
+   * - R35
+     - c90f5ca
+     - release 2.0: clean clone, ``make signoff`` on all six levels (SIGNOFF
+       PASS 30, 31, 31, 31, 31, 31), every DEF equal to the one before
+     - +0.313
+     - 0
+     - +0.105
+     - none
+     - 0
+     - 1.115
+     - ``r31_low_power.rst``
