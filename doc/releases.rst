@@ -233,7 +233,15 @@ against release 1.3, the layout checks, the spare checks, the scan flush
 through all eight chains and the four-state reset. ``make lp-views lp-lef``
 wrote its views, and its abstract's size and all 109 pins equal release
 1.3's. R35 is the release run: ``make signoff`` over all six levels from a
-clean clone of ``c90f5ca`` (``runs/r31_low_power.rst``).
+clean clone of ``c90f5ca`` in 11,029 s gave SIGNOFF PASS on each (30, 31,
+31, 31, 31, 31) with the project's checks passing; the released levels'
+DEFs were equal byte for byte to release 1.3's run and the derivative's to
+R34's. In the same clone (R36) ``signoff run --release`` passed on
+``prach_detector_lp`` (31), and ``make handoff`` wrote and read back the
+views of all six levels: the derivative's abstract has release 1.3's size
+and pins, its Liberty models are within 7.5 ps of flat timing, release
+1.3's port timing is unchanged, and the lists in ``eco/`` were rewritten
+equal (``runs/r31_low_power.rst``).
 
 What release 2.0 closed:
 

@@ -242,6 +242,19 @@ derivative's DEF was equal byte for byte to R34's, so R34's figures are the
 release run's. The record check now passes on every level with the
 restated power.
 
+R36: release sign-off and hand-off
+----------------------------------
+
+In R35's clone, ``signoff run signoff/prach_detector_lp.toml --release`` with
+its own ``--out`` gave ``SIGNOFF PASS prach_detector_lp: 31 passed`` in 1,363
+s, and ``make handoff`` (1,318 s) wrote and read back the views of all six
+levels and ended with exit 0: the derivative's abstract against release
+1.3's, "LEF pins and size: equal" (81 pins with other antenna figures), its
+Liberty models within 7.5, 6.2 and 5.4 ps of flat timing at slow, typical
+and fast, its insertion 2.889, 1.826 and 1.228 ns, release 1.3's port
+timing within 2.0 ps of release 1.2's, and every list in ``eco/`` rewritten
+equal to the committed one.
+
 Power by unit
 -------------
 

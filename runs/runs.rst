@@ -373,3 +373,14 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.115
      - ``r31_low_power.rst``
+   * - R36
+     - c90f5ca
+     - release 2.0: ``signoff run --release`` on ``prach_detector_lp`` (PASS
+       31) and ``make handoff`` on all six levels in R35's clone
+     - +0.313
+     - 0
+     - +0.105
+     - none
+     - 0
+     - 1.115
+     - ``r31_low_power.rst``
