@@ -1,7 +1,7 @@
 diff -ruN a/rtl/cancellation.sv b/rtl/cancellation.sv
 --- a/rtl/cancellation.sv
 +++ b/rtl/cancellation.sv
-@@ -17,6 +17,7 @@
+@@ -20,6 +20,7 @@
    output logic         rd_req,
    output logic [8:0]   rd_addr,
    output logic [7:0]   rd_tag,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/cancellation.sv b/rtl/cancellation.sv
    input  logic         rd_grant,
    input  logic         rd_valid,
    input  logic [7:0]   rd_return_tag,
-@@ -93,6 +94,7 @@
+@@ -97,6 +98,7 @@
    // READ REQUESTS
    // The first read only loads the code generator and is not a block of the range. It keeps
    // the code one block ahead, so that the signs of every block are known when it returns.
@@ -17,7 +17,7 @@ diff -ruN a/rtl/cancellation.sv b/rtl/cancellation.sv
    logic       read_slot_q;
    logic [8:0] read_count_q;
    logic [8:0] write_count_q;
-@@ -161,6 +163,7 @@
+@@ -165,6 +167,7 @@
    end
  
    assign rd_tag = {2'b01, 4'b0000, !first_read_q, first_read_q};
@@ -172,7 +172,7 @@ diff -ruN a/rtl/prach_detector.sv b/rtl/prach_detector.sv
      .cap_wr_addr  (cap_wr_addr),
      .cap_wr_data  (cap_wr_data),
      .chip_count   (chip_count),
-@@ -86,15 +88,18 @@
+@@ -86,9 +88,11 @@
    logic         seq_rd_req;
    logic [8:0]   seq_rd_addr;
    logic [7:0]   seq_rd_tag;
@@ -184,6 +184,7 @@ diff -ruN a/rtl/prach_detector.sv b/rtl/prach_detector.sv
    logic         cancel_wr_req;
    logic [8:0]   cancel_wr_addr;
    logic [511:0] cancel_wr_data;
+@@ -96,6 +100,7 @@
    logic         buf_rd_req;
    logic [8:0]   buf_rd_addr;
    logic [7:0]   buf_rd_tag;
@@ -191,7 +192,7 @@ diff -ruN a/rtl/prach_detector.sv b/rtl/prach_detector.sv
    logic         buf_rd_grant;
    logic         buf_wr_grant;
    logic         blk_valid;
-@@ -106,13 +111,15 @@
+@@ -107,13 +112,15 @@
    assign buf_rd_req  = seq_rd_req | cancel_rd_req;
    assign buf_rd_addr = seq_rd_req ? seq_rd_addr : cancel_rd_addr;
    assign buf_rd_tag  = seq_rd_req ? seq_rd_tag : cancel_rd_tag;
@@ -208,7 +209,7 @@ diff -ruN a/rtl/prach_detector.sv b/rtl/prach_detector.sv
      .cap_wr_addr   (cap_wr_addr),
      .cap_wr_data   (cap_wr_data),
      .wr_req        (cancel_wr_req),
-@@ -122,6 +129,7 @@
+@@ -124,6 +131,7 @@
      .rd_req        (buf_rd_req),
      .rd_addr       (buf_rd_addr),
      .rd_tag        (buf_rd_tag),
@@ -216,7 +217,13 @@ diff -ruN a/rtl/prach_detector.sv b/rtl/prach_detector.sv
      .rd_grant      (buf_rd_grant),
      .rd_valid      (blk_valid),
      .rd_return_tag (blk_tag),
-@@ -312,6 +320,7 @@
+@@ -312,11 +320,12 @@
+     .cancel_start (cancel_start),
+     .window_start (window_start),
+     .cap_wr_valid (cap_wr_valid),
+-    .cap_wr_pair  (cap_wr_macro),
++    .cap_wr_pair  ({cap_wr_slot, cap_wr_upper}),
+     .cap_wr_addr  (cap_wr_addr),
      .rd_req       (cancel_rd_req),
      .rd_addr      (cancel_rd_addr),
      .rd_tag       (cancel_rd_tag),
@@ -224,7 +231,7 @@ diff -ruN a/rtl/prach_detector.sv b/rtl/prach_detector.sv
      .rd_grant     (buf_rd_grant & ~seq_rd_req),
      .rd_valid     (blk_valid),
      .rd_return_tag (blk_tag),
-@@ -357,7 +366,8 @@
+@@ -363,7 +372,8 @@
      .chip_count           (chip_count),
      .chip_pulse           (chip_pulse),
      .cap_wr_valid         (cap_wr_valid),
@@ -234,7 +241,7 @@ diff -ruN a/rtl/prach_detector.sv b/rtl/prach_detector.sv
      .cap_wr_addr          (cap_wr_addr),
      .overrun              (overrun),
      .search_armed         (search_armed),
-@@ -366,6 +376,7 @@
+@@ -372,6 +382,7 @@
      .rd_req               (seq_rd_req),
      .rd_addr              (seq_rd_addr),
      .rd_tag               (seq_rd_tag),
@@ -259,7 +266,7 @@ diff -ruN a/rtl/sample_buffer.sv b/rtl/sample_buffer.sv
    input  logic [8:0]   cap_wr_addr,
    input  logic [63:0]  cap_wr_data,
    input  logic         wr_req,
-@@ -14,6 +15,7 @@
+@@ -15,6 +16,7 @@
    input  logic         rd_req,
    input  logic [8:0]   rd_addr,
    input  logic [7:0]   rd_tag,
@@ -267,7 +274,7 @@ diff -ruN a/rtl/sample_buffer.sv b/rtl/sample_buffer.sv
    output logic         rd_grant,
    output logic         rd_valid,
    output logic [7:0]   rd_return_tag,
-@@ -24,29 +26,62 @@
+@@ -25,29 +27,66 @@
    assign wr_grant = wr_req & ~cap_wr_valid;
    assign rd_grant = rd_req & ~cap_wr_valid & ~wr_req;
  
@@ -287,12 +294,15 @@ diff -ruN a/rtl/sample_buffer.sv b/rtl/sample_buffer.sv
    // MACROS
 +  // Macro 4p + s holds phase p of chips 4s to 4s + 3 of every block, 16 bits
 +  // a chip. The buses keep the sample format, so the bytes are only rewired.
++  // A block write leaves out the half of a pair that capture wrote after
++  // the block was read.
    for (genvar m = 0; m < 8; m++) begin : sram
 +    localparam int P = m / 4;
 +    localparam int S = m % 4;
 +
      logic        capture_hit;
 +    logic        read_hit;
++    logic [1:0]  write_half;
      logic        request_write;
      logic        request_enable;
      logic [8:0]  request_addr;
@@ -309,15 +319,17 @@ diff -ruN a/rtl/sample_buffer.sv b/rtl/sample_buffer.sv
 +    end
  
 -    assign capture_hit = cap_wr_valid & (cap_wr_macro == m);
+-    assign request_write = capture_hit | (wr_grant & wr_keep[m]);
+-    assign request_enable = request_write | rd_grant;
 +    assign capture_hit = cap_wr_valid & (cap_wr_slot == 2'(S));
 +    assign read_hit = rd_grant & rd_half[P];
-     assign request_write = capture_hit | wr_grant;
--    assign request_enable = request_write | rd_grant;
++    assign write_half = wr_keep[2*S +: 2];
++    assign request_write = capture_hit | (wr_grant & |write_half);
 +    assign request_enable = request_write | read_hit;
      assign request_addr = cap_wr_valid ? cap_wr_addr : (wr_req ? wr_addr : rd_addr);
 -    assign request_data = cap_wr_valid ? cap_wr_data : wr_data[64*m +: 64];
 +    assign request_data = cap_wr_valid ? {2{pair_bytes[P]}} : block_word;
-+    assign request_half = cap_wr_valid ? {cap_wr_upper, ~cap_wr_upper} : 2'b11;
++    assign request_half = cap_wr_valid ? {cap_wr_upper, ~cap_wr_upper} : write_half;
  
      sram_512x64 u_ram (
        .clk      (clk),
@@ -385,7 +397,7 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
    input  logic               rd_grant,
    output logic [LANES*8-1:0] cfg_hyp,
    output logic [LANES*5-1:0] cfg_shift,
-@@ -121,7 +123,7 @@
+@@ -123,7 +125,7 @@
  
      assign record_alloc[r] = alloc & tail[r];
      assign wait_done       = (wait_q == '0);
@@ -394,7 +406,7 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
  
      clock_gate u_last_gate (
        .clk         (clk),
-@@ -420,6 +422,7 @@
+@@ -442,6 +444,7 @@
      .rd_req       (rd_req),
      .rd_addr      (rd_addr),
      .rd_tag       (rd_tag),

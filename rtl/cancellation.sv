@@ -14,6 +14,9 @@ module cancellation (
   input  logic [14:0]  gain_q,
   input  logic         cancel_start,
   input  logic [12:0]  window_start,
+  input  logic         cap_wr_valid,
+  input  logic [2:0]   cap_wr_pair,
+  input  logic [8:0]   cap_wr_addr,
   output logic         rd_req,
   output logic [8:0]   rd_addr,
   output logic [7:0]   rd_tag,
@@ -24,6 +27,7 @@ module cancellation (
   output logic         wr_req,
   output logic [8:0]   wr_addr,
   output logic [511:0] wr_data,
+  output logic [7:0]   wr_keep,
   input  logic         wr_grant,
   input  logic [15:0]  code_bits,
   input  logic [15:0]  code_ahead,
@@ -222,6 +226,38 @@ module cancellation (
       done <= done_next;
     end
   end
+
+  // PAIRS CAPTURED SINCE THE READ
+  // A pair that capture writes into a block after the block's read is newer than the copy
+  // held here, so the block's write leaves that pair's word out. Capture and the grants never
+  // share a cycle, so the counts show exactly the blocks read and not yet written. There are
+  // at most four, and the low address bits tell them apart.
+  logic [8:0] capture_distance;
+  logic       capture_held;
+  logic [7:0] captured_pairs [4];
+
+  assign capture_distance = cap_wr_addr - wr_addr;
+  assign capture_held = cap_wr_valid & capture_distance < read_count_q - write_count_q;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_captured
+
+    logic [7:0] pairs_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pairs_q <= 8'd0;
+      end else if (block_grant & rd_addr[1:0] == slot) begin
+        pairs_q <= 8'd0;
+      end else if (capture_held & cap_wr_addr[1:0] == slot) begin
+        pairs_q <= pairs_q | (8'd1 << cap_wr_pair);
+      end
+    end
+
+    assign captured_pairs[slot] = pairs_q;
+
+  end
+
+  assign wr_keep = ~captured_pairs[wr_addr[1:0]];
 
   // RETURNS AND CAPTURE
   logic       own_return;

@@ -92,6 +92,7 @@ module prach_detector #(
   logic         cancel_wr_req;
   logic [8:0]   cancel_wr_addr;
   logic [511:0] cancel_wr_data;
+  logic [7:0]   cancel_wr_keep;
   logic         buf_rd_req;
   logic [8:0]   buf_rd_addr;
   logic [7:0]   buf_rd_tag;
@@ -118,6 +119,7 @@ module prach_detector #(
     .wr_req        (cancel_wr_req),
     .wr_addr       (cancel_wr_addr),
     .wr_data       (cancel_wr_data),
+    .wr_keep       (cancel_wr_keep),
     .wr_grant      (buf_wr_grant),
     .rd_req        (buf_rd_req),
     .rd_addr       (buf_rd_addr),
@@ -305,6 +307,9 @@ module prach_detector #(
     .gain_q       (gain_q),
     .cancel_start (cancel_start),
     .window_start (window_start),
+    .cap_wr_valid (cap_wr_valid),
+    .cap_wr_pair  (cap_wr_macro),
+    .cap_wr_addr  (cap_wr_addr),
     .rd_req       (cancel_rd_req),
     .rd_addr      (cancel_rd_addr),
     .rd_tag       (cancel_rd_tag),
@@ -315,6 +320,7 @@ module prach_detector #(
     .wr_req       (cancel_wr_req),
     .wr_addr      (cancel_wr_addr),
     .wr_data      (cancel_wr_data),
+    .wr_keep      (cancel_wr_keep),
     .wr_grant     (buf_wr_grant),
     .code_bits    (code_bits),
     .code_ahead   (code_ahead),

@@ -10,6 +10,7 @@ module sample_buffer (
   input  logic         wr_req,
   input  logic [8:0]   wr_addr,
   input  logic [511:0] wr_data,
+  input  logic [7:0]   wr_keep,
   output logic         wr_grant,
   input  logic         rd_req,
   input  logic [8:0]   rd_addr,
@@ -33,7 +34,7 @@ module sample_buffer (
     logic [63:0] request_data;
 
     assign capture_hit = cap_wr_valid & (cap_wr_macro == m);
-    assign request_write = capture_hit | wr_grant;
+    assign request_write = capture_hit | (wr_grant & wr_keep[m]);
     assign request_enable = request_write | rd_grant;
     assign request_addr = cap_wr_valid ? cap_wr_addr : (wr_req ? wr_addr : rd_addr);
     assign request_data = cap_wr_valid ? cap_wr_data : wr_data[64*m +: 64];

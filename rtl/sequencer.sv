@@ -98,6 +98,7 @@ module sequencer #(
   logic [2:0]  ready;
   logic [2:0]  record_alloc;
   logic [12:0] record_last [3];
+  logic [2:0]  record_overrun;
   logic [12:0] head_last;
   logic [12:0] last_chip;
   logic [13:0] wait_chips;
@@ -105,6 +106,7 @@ module sequencer #(
   logic        alloc;
   logic        search_end;
   logic        head_ready;
+  logic        head_overrun;
 
   assign strobe_take = strobe_q & enable;
   assign alloc       = strobe_take & ~|(in_use & tail);
@@ -165,10 +167,30 @@ module sequencer #(
       end
     end
 
+    // Once the window is ready, the next capture write to the block short of
+    // the window is an overwrite, so a record that waits behind another
+    // search keeps its own check from then on.
+    logic [12:0] first_chip;
+    logic [8:0]  guard_block;
+
+    assign first_chip  = last_q - LAST_CHIP;
+    assign guard_block = first_chip[12:4] - 9'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        record_overrun[r] <= 1'b0;
+      end else if (record_alloc[r]) begin
+        record_overrun[r] <= 1'b0;
+      end else if (ready[r] & cap_wr_valid & (cap_wr_addr == guard_block)) begin
+        record_overrun[r] <= 1'b1;
+      end
+    end
+
     assign record_last[r] = last_q;
   end
 
-  assign head_ready = |(in_use & ready & head);
+  assign head_ready   = |(in_use & ready & head);
+  assign head_overrun = |(record_overrun & head);
 
   always_comb begin
     head_last = '0;
@@ -433,7 +455,7 @@ module sequencer #(
     if (!rst_n) begin
       overrun_q <= 1'b0;
     end else if (search_begin) begin
-      overrun_q <= 1'b0;
+      overrun_q <= head_overrun;
     end else if (overrun & status_active) begin
       overrun_q <= 1'b1;
     end
@@ -454,7 +476,7 @@ module sequencer #(
       inc_det1           <= ((step == PEAK) & peak_done & ~peak_pass) ? det_count : 3'd0;
       inc_det2           <= search_end ? det_count : 3'd0;
       inc_dropped_strobe <= strobe_take & |(in_use & tail);
-      inc_overrun        <= overrun & status_active & ~overrun_q;
+      inc_overrun        <= (search_begin & head_overrun) | (overrun & status_active & ~overrun_q);
     end
   end
 

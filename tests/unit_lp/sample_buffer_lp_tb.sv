@@ -45,6 +45,7 @@ module sample_buffer_lp_tb;
     .wr_req        (wr_req),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
+    .wr_keep       (8'hFF),
     .wr_grant      (wr_grant),
     .rd_req        (rd_req),
     .rd_addr       (rd_addr),
