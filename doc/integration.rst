@@ -460,8 +460,8 @@ the controller. A frame's hop byte counts copies along the ring.
 
 No copy needs an identity strap, and the wiring order of the ring alone sets
 the address of each copy. A served frame passes the later copies unchanged.
-Each copy delays the byte stream by one ``ring_clk`` cycle, so the controller
-sees its frames back 3 cycles later. Frames must start at least 10 cycles
+Each copy delays the byte stream by two ``ring_clk`` cycles, so the controller
+sees its frames back 6 cycles later. Frames must start at least 10 cycles
 apart on the ring, and frames to one copy at least 14 cycles apart. The frame
 format is in Interface, section Ring.
 

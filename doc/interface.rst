@@ -166,7 +166,7 @@ identity strap.
 A read takes the register value after byte 1 and returns it in bytes 6 to 9.
 Only bits 15:0 of any register are implemented, so bytes 6 and 7 of a read are
 0. A write takes effect after byte 9 has been received. A command with bits 6:5
-not zero is served but addresses no register.
+not zero is served but addresses no register, and a read of it returns 0.
 
 An access is launched after byte 1 of a read and after byte 9 of a write, and
 is complete 5 ``ring_clk`` cycles after its launch. Frames to one copy must
@@ -204,12 +204,16 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - WINDOW_OFFSET
      - RW
      - 0
-     - bits 12:0, chips; a write above 5119 stores 5119
+     - bits 12:0, chips; the whole 32-bit value written is clamped, so a
+       write above 5119 stores 5119. With strobes 5,120 chips apart it may
+       fall by at most 2,136 from one strobe to the next (specification,
+       Latency)
    * - 0x03
      - WINDOW_LENGTH
      - RW
      - 128
-     - bits 7:0, chip delays searched; a write stores min(max(value, 1), 128)
+     - bits 7:0, chip delays searched; the whole 32-bit value written is
+       clamped, so a write stores min(max(value, 1), 128)
    * - 0x04
      - CODE_NUMBER
      - RW
@@ -236,17 +240,20 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - SEARCHES
      - RO
      - 0
-     - bits 15:0, searches ended
+     - bits 15:0, searches ended. A search is counted before its pass-2 end
+       record can be transferred.
    * - 0x09
      - DETECTIONS_1
      - RO
      - 0
-     - bits 15:0, detections found in pass 1
+     - bits 15:0, detections reported in pass 1, at most four a search, as
+       in its end record
    * - 0x0A
      - DETECTIONS_2
      - RO
      - 0
-     - bits 15:0, detections found in pass 2
+     - bits 15:0, detections reported in pass 2, at most four a search, as
+       in its end record
    * - 0x0B
      - DROPPED_STROBES
      - RO
@@ -256,7 +263,8 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - OVERRUNS
      - RO
      - 0
-     - bits 15:0, searches whose overrun state was set
+     - bits 15:0, searches whose overrun state was set, counted when it is
+       set (specification, Overrun); a core reset leaves the count
    * - 0x0D
      - DROPPED_RECORDS
      - RO
@@ -352,9 +360,9 @@ Where requests meet
    * - capture write and a search read on the buffer
      - Capture writes, and the read waits one cycle. No data is lost.
    * - capture write and cancellation on the buffer
-     - Capture writes, and cancellation waits one cycle. They never touch one
-       block: cancellation starts after pass 1, by which time capture is over
-       1,300 chips past the window's last chip.
+     - Capture writes, and cancellation waits one cycle. A pair that capture
+       writes into a block after the cancellation has read it is left out of
+       that block's write, so every captured chip is kept.
    * - map write and map read
      - They never meet. The map is written only during a pass and read only by
        peak search after it.

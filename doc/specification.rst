@@ -263,7 +263,8 @@ Regeneration
 Error-feedback rounding
   Each antenna, phase and component has its own feedback value f in 0 to 15,
   set to 8 at the start of each detection's cancellation. Chips are processed
-  in ascending x over the whole cancelled range. For each chip,
+  in the order of the cancelled range, from block B0 on, across the end of
+  the buffer. For each chip,
   q = floor((V + f) / 16) and then f = (V + f) mod 16. The remainder of each
   chip is carried into the next, so the subtracted values average the true
   gain, even when the gain is far below one LSB.
@@ -277,6 +278,9 @@ Cancelled range
   of those blocks with no contribution are written back unchanged. One more
   read of B0 comes first and only loads the code generator, so that during
   cancellation the code of a block is ready in the cycle that block returns.
+  A pair that capture writes into a block after the cancellation has read
+  it is left out of that block's write, so capture's chips are kept. Such a
+  pair lies past the window and has no contribution.
 
 Slot records and windows
 ------------------------
@@ -298,14 +302,18 @@ WINDOW_OFFSET is limited to 0 to 5119 chips. With strobes every 5,120 chips a
 record is then in use for at most 5,119 + 4,223 chips of wait and fill plus the
 search, which takes under 3,400 chips at the fastest legal sample rate. That is
 12,742 chips, under the 15,360 chips that three records cover, so every slot is
-served.
+served. A search meets the latency bound only when its window ends far enough
+after the window before it, as Latency derives.
 
 Overrun
-  The overrun check is armed from the start of a search until the last block
-  read of its pass 2 is issued. It sets the search's overrun state when capture
-  writes a word to block floor(W / 16) - 1 (modulo 512), one block short of the
-  window. At legal sample rates this cannot happen (see the schedule below),
-  and every record of the search carries the flag as queued.
+  Each slot record has an overrun check, armed once its window is ready. It
+  sets the record's overrun state when capture writes a word to block
+  floor(W / 16) - 1 (modulo 512), one block short of the window, since the
+  next writes then overwrite the window. A search takes its record's state
+  when it starts, and its own check then runs until the last block read of
+  its pass 2 is issued. Every record of the search carries the flag as
+  queued. At legal sample rates, with windows spaced as Latency states, this
+  cannot happen (Buffer margin).
 
 Search sequence
 ---------------
@@ -351,7 +359,19 @@ Latency
   the buffer for 1 cycle in 48, about 1,650 cycles over the search. The wait
   for the pair that holds the window's last chip is at most 25 cycles. The
   total is about 80,800 cycles against the bound of 90,000, which leaves
-  about 10% margin. The workload run prints ``FIGURE latency_cycles N`` as the
+  about 10% margin.
+
+  A search starts only when no search is active, so a window that ends soon
+  after the one before it waits for that search. The earlier search takes up
+  to about 80,800 cycles and the bound leaves 9,200 cycles for the wait, so
+  the bound holds for a search whose window ends at least 71,600 cycles,
+  2,984 chips at the fastest legal rate, after the window before it. With
+  strobes 5,120 chips apart, WINDOW_OFFSET may then fall by at most 2,136
+  chips from one strobe to the next. A larger fall, or strobes closer than
+  the slot period, delays the later search past the bound and can let capture
+  overrun it.
+
+  The workload run prints ``FIGURE latency_cycles N`` as the
   largest, over its searches, of the cycles from the ``sample_valid`` of chip
   W + 4222 to the cycle in which the pass-2 end record is accepted.
 
@@ -378,7 +398,10 @@ It clears the ``clk`` datapath and sequencer: capture and its pointer, the slot
 records, the search in progress, the result FIFO and the port flops. It leaves
 the ring, the register file, the counters and the ``clk`` half of the ring
 handshake intact, so the write that caused it completes once and is not
-replayed. A ring access that overlaps a core reset completes normally.
+replayed. A ring access that overlaps a core reset completes normally. Chips
+and strobes of the core reset's four cycles, the first being the first in
+which ``result_valid`` is 0, are ignored, and those of the next cycle are
+taken.
 
 While a domain is in reset no port accepts a transfer. ``result_valid`` is 0,
 ``sample_valid`` and ``slot_strobe`` are ignored, and in ring reset

@@ -62,8 +62,9 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # The updated cell LEF differs from the kit's only by the five cells that it
 # drops, and the [frozen] start still holds them, so the layouts are read
-# with the kit's LEF. A dropped cell left in the ECO has no Liberty at any
-# corner above, which the size check fails.
+# with the kit's LEF. A dropped cell left in the ECO is caught by make
+# count-banned, not here, since each corner above loads the dropped cells'
+# Liberty.
 
 # MODES
 [[mode]]
