@@ -275,6 +275,62 @@ eco3-gate-wrap: eco3-source
 	  || { grep "^ERROR" $(ECO3_GATE_LOG) | head -5; echo "eco3-gate-wrap: failed, see $(ECO3_GATE_LOG)"; exit 1; }
 	@grep "^runs\|BENCH" $(ECO3_GATE_LOG)
 
+# FAULT BENCH
+# Every case of the fault bench on the RTL at LANES = 2 and 3 and on the
+# derivative's source, whose buffer map the bench reads with SPLIT_BUFFER.
+# A run passes on its exit code and BENCH PASS. With FAULT_EXPECT=fail a run
+# must fail instead, on its fault's own ERROR lines and on no scenario check,
+# as faults-cases asks of copies that tests/cases/faults_unmended.patch and
+# faults_unmended_lp.patch take back to the RTL before the two fixes.
+FAULT_BENCH := tests/faults/prach_detector_faults_tb.sv
+FAULT_CASES := capture_cancel queued_strobes queued_offsets
+FAULT_BASE_RTL ?= $(RTL_FILES)
+FAULT_LP_DIR ?= $(LP_SOURCE_DIR)
+FAULT_LOG_DIR ?= $(LOG_DIR)/faults
+FAULT_EXPECT ?= pass
+FAULT_COPIES = $(LOG_DIR)/faults_unmended
+
+.PHONY: faults faults-cases
+faults: lp-source
+	@mkdir -p $(FAULT_LOG_DIR)
+	@for level in base lanes3 lp; do \
+	  for name in $(FAULT_CASES); do \
+	    log=$(FAULT_LOG_DIR)/$${level}_$$name.log; \
+	    case $$level in \
+	      base)   defines=; sources="$(FAULT_BASE_RTL) model/prach_model.sv tb/ring_driver.sv" ;; \
+	      lanes3) defines=+define+LANES3; sources="$(FAULT_BASE_RTL) model/prach_model.sv tb/ring_driver.sv" ;; \
+	      lp)     defines=+define+SPLIT_BUFFER; \
+	              sources="$$(ls $(FAULT_LP_DIR)/rtl/*.sv) $(FAULT_LP_DIR)/model/prach_model.sv $(FAULT_LP_DIR)/tb/ring_driver.sv" ;; \
+	    esac; \
+	    case $$name in \
+	      capture_cancel) fault="written by capture at cycle" ;; \
+	      *)              fault="carries overrun 0, expected 1" ;; \
+	    esac; \
+	    $(SIM) sim +define+FUNCTIONAL $$defines $(SIM_MODELS) $$sources $(FAULT_BENCH) --top prach_detector_faults_tb \
+	      --timescale 1ns/1ps --threads 1 +test=$$name +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $(FAULT_EXPECT) = fail ]; then \
+	      [ $$status -ne 0 ] && grep -qx "BENCH FAIL" $$log && grep -q "^ERROR.*$$fault" $$log && ! grep -q "^ERROR.*scenario:" $$log \
+	        || { echo "faults $$level $$name: did not fail on its fault, see $$log"; exit 1; }; \
+	      echo "faults $$level $$name: failed as it must: $$(grep -m1 "^ERROR.*$$fault" $$log | cut -c1-150)"; \
+	    else \
+	      [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	        || { grep -m5 "^ERROR" $$log; echo "faults $$level $$name: failed, see $$log"; exit 1; }; \
+	      echo "faults $$level $$name: BENCH PASS"; \
+	    fi; \
+	  done; \
+	done
+
+faults-cases: lp-source
+	rm -rf $(FAULT_COPIES)
+	mkdir -p $(FAULT_COPIES)/base $(FAULT_COPIES)/lp
+	cp -r rtl $(FAULT_COPIES)/base/
+	cp -r $(LP_SOURCE_DIR)/rtl $(LP_SOURCE_DIR)/model $(LP_SOURCE_DIR)/tb $(FAULT_COPIES)/lp/
+	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/base < tests/cases/faults_unmended.patch
+	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/lp < tests/cases/faults_unmended_lp.patch
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_BASE_RTL="$(addprefix $(FAULT_COPIES)/base/,$(RTL_FILES))" \
+	  FAULT_LP_DIR=$(FAULT_COPIES)/lp FAULT_LOG_DIR=$(FAULT_COPIES)/logs
+
 # RELEASE 2.0 BUFFER BENCH
 # The derivative's buffer, wrappers and clock gate with the kit's models, on
 # the derivative's source or on a copy with one tests/cases/lp_*.patch more,
