@@ -65,13 +65,15 @@ early: $(RESULTS_DIR)/3_place.def
 
 ci-flow: $(RESULTS_DIR)/3_place.def
 
-# The first close, the ECO on the late kit update, the functional ECO of
-# release 1.1, the spare cells of release 1.2, the metal-only change of
-# release 1.3 and the low-power derivative of release 2.0 are signed off one
-# after the other, each followed by the project's own checks.
-.PHONY: signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3 signoff-lp
+# The first close, the ECO on the late kit update and the low-power
+# derivative are signed off one after the other, each followed by the
+# project's own checks. Releases 1.1 to 1.3 were ECOs on release 1.0's
+# database. Their stages stay in flow/eco2.mk, flow/spares.mk and
+# flow/eco3.mk and run at release 2.0's commit, c90f5ca, while the
+# derivative still uses their patches and the spare stage.
+.PHONY: signoff-first signoff-eco signoff-lp
 signoff:
-	$(MAKE) -k signoff-first signoff-eco signoff-eco2 signoff-spares signoff-eco3 signoff-lp
+	$(MAKE) -k signoff-first signoff-eco signoff-lp
 
 signoff-first: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
@@ -81,32 +83,17 @@ signoff-eco: $(ECO_RESULTS_DIR)/6_final.gds $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml
 	$(MAKE) -k eco-checks
 
-signoff-eco2: $(ECO2_RESULTS_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME)_eco2.toml
-	$(MAKE) -k eco2-checks
-
-signoff-spares: $(SPARES_RESULTS_DIR)/6_final.gds eco2-source
-	signoff run signoff/$(DESIGN_NAME)_spares.toml
-	$(MAKE) -k spares-checks
-
-signoff-eco3: $(ECO3_RESULTS_DIR)/6_final.gds $(ECO3_RESULTS_DIR)/1_synth.v eco3-source
-	signoff run signoff/$(DESIGN_NAME)_eco3.toml
-	$(MAKE) -k eco3-checks eco3-unit eco3-gate-wrap
-
 signoff-lp: $(LP_RESULTS_DIR)/6_final.gds $(LP_LAYOUT_DIR)/1_synth.v lp-source
 	signoff run signoff/$(LP_DESIGN).toml
 	$(MAKE) -k lp-checks
 
 # HAND-OFF
-# The views of all five levels, each read back as the chip reads it, the
-# ECOs' lists of changed instances, the spares' inventory and hookup list,
-# and the list of used spares. The metal-only change's clock insertion and
-# port timing are compared with release 1.2's.
+# The views of the three levels, each read back as the chip reads it, the
+# kit ECO's list of changed instances, and the derivative's spare lists, its
+# abstract against the first close's and its clock insertion.
 .PHONY: handoff
-handoff: views eco-views eco-list eco2-views eco2-list spares-views spares-list eco3-views eco3-list lp-views lp-list
-	$(MAKE) -k views-check eco-views-check eco2-views-check spares-views-check spares-clock eco3-views-check eco3-clock \
-	  lp-views-check lp-lef lp-insertion
-	$(MAKE) eco3-port-timing
+handoff: views eco-views eco-list lp-views lp-list
+	$(MAKE) -k views-check eco-views-check lp-views-check lp-lef lp-insertion
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the RTL and its testbench, the flow runs through
@@ -117,36 +104,18 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out $(RESULTS_DIR)/signoff_function
 
-# The newest patched copy's bench, which holds release 1.1's, gates every
-# landing too, with the register file's wrap bench, and the constraints of
-# every ECO level are held to their limits on the netlists that they start
-# from.
-.PHONY: function-eco2 function-eco3 early-eco early-eco2 early-spares early-eco3
-function-eco2: eco2-source $(KIT_UPDATE_FILES)
-	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only $(FUNCTION_CHECKS) --out $(ECO2_RESULTS_DIR)/signoff_function
-
-function-eco3: eco3-source $(KIT_UPDATE_FILES)
-	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only $(FUNCTION_CHECKS) --out $(ECO3_RESULTS_DIR)/signoff_function
-
 # The derivative's copy, with its own mutants and coverage.
-.PHONY: function-lp
+.PHONY: function-lp early-eco
 function-lp: lp-source $(KIT_UPDATE_FILES)
 	signoff run signoff/$(LP_DESIGN).toml --only $(FUNCTION_CHECKS) --out $(LP_RESULTS_DIR)/signoff_function
 
+# The kit ECO's constraints are held to its limits on the first close's
+# netlist.
 early-eco: $(RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --early $< --out $(ECO_RESULTS_DIR)/signoff_early
 
-early-eco2: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
-	signoff run signoff/$(DESIGN_NAME)_eco2.toml --early $< --out $(ECO2_RESULTS_DIR)/signoff_early
-
-early-spares: $(ECO2_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
-	signoff run signoff/$(DESIGN_NAME)_spares.toml --early $< --out $(SPARES_RESULTS_DIR)/signoff_early
-
-early-eco3: $(ECO3_RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES)
-	signoff run signoff/$(DESIGN_NAME)_eco3.toml --early $< --out $(ECO3_RESULTS_DIR)/signoff_early
-
 ci: unit cancellation-test cancellation-test-off function eco3-unit function-lp lp-unit lp-unit-cases ci-flow lp-ci-flow \
-    early early-eco early-eco2 early-spares early-eco3 lp-early
+    early early-eco lp-early
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -29,8 +29,10 @@ $(RESULTS_DIR)/4_1_cts.odb $(RESULTS_DIR)/4_1_cts.def &: $(RESULTS_DIR)/3_place.
 	$(call back_stage,flow/cts.tcl,4_1_cts)
 
 # TIMING REPAIR
-# A level may give short scan links off the SRAM request nets a buffer of
-# their own before hold repair (flow/hold.tcl).
+# Short scan links off the SRAM request nets get a buffer of their own before
+# hold repair (flow/hold.tcl), so that the repair never pads a request net
+# ahead of its SRAM pin.
+HOLD_SCAN_LINKS ?= split
 export HOLD_SCAN_LINKS
 HOLD_RECORD = $(if $(HOLD_SCAN_LINKS),"hold scan links $(HOLD_SCAN_LINKS)")
 REPAIR_INPUTS := $(FLOW_COMMON) flow/repair.tcl flow/modes.tcl flow/hold.tcl $(PRE_REPAIR_TCL)

@@ -34,7 +34,9 @@ export MACRO_PLACE_HALO := 15.36 7.56
 export DIE_AREA := 0.00 0.00 2589.60 1735.02
 export CORE_AREA := 10.08 11.34 2579.52 1723.68
 
-# A level may keep another layout's pins from a pin place list.
+# Every level built from RTL keeps the released pins, listed from release
+# 1.3's layout, which holds release 1.0's.
+PIN_PLACES ?= flow/pins_release13.txt
 export PIN_PLACES
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(POST_FLOORPLAN_TCL) $(PIN_PLACES)
 

@@ -75,9 +75,9 @@ lp-ci-flow: $(LP_SOURCE_DIR)/patched $(LP_PLATFORM_DIR)/linked
 	$(MAKE) --no-print-directory ci-flow $(LP_VARS)
 
 # PINS
-# The derivative keeps release 1.3's pins. Their list is generated from
-# release 1.3's final layout by this rule and committed, so that the
-# derivative builds without the released levels.
+# Every level keeps release 1.3's pins. Their list was generated from
+# release 1.3's final layout by this rule and committed. That layout is built
+# at commit c90f5ca.
 .PHONY: lp-pins
 lp-pins:
 	@test -f $(ECO3_RESULTS_DIR)/6_final.def || { echo "lp-pins: no release 1.3 layout $(ECO3_RESULTS_DIR)/6_final.def"; exit 1; }
@@ -110,25 +110,26 @@ lp-list: $(LP_RESULTS_DIR)/6_final.def
 # CHECKS
 # Release 1.2's layout and spare checks on the derivative, the scan flush and
 # the four-state reset on its netlist, and its macros, rows, pins and grid
-# against release 1.3's final layout.
+# against the kit ECO's final layout.
 lp-checks: lp-floorplan lp-unit lp-unit-cases
 	$(MAKE) --no-print-directory -k spares-checks $(LP_SPARE_VARS)
 
-# Release 1.3's layout is read as it stands, never built here.
+# The kit ECO's layout is read as it stands, never built here.
 lp-floorplan: $(LP_RESULTS_DIR)/6_final.def
-	@test -f $(ECO3_RESULTS_DIR)/6_final.def || { echo "lp-floorplan: no release 1.3 layout $(ECO3_RESULTS_DIR)/6_final.def"; exit 1; }
+	@test -f $(ECO_RESULTS_DIR)/6_final.def || { echo "lp-floorplan: no kit ECO layout $(ECO_RESULTS_DIR)/6_final.def"; exit 1; }
 	@mkdir -p $(LP_RESULTS_DIR)/reports
-	CHECK_DEF=$< START_DEF=$(ECO3_RESULTS_DIR)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(LP_RESULTS_DIR)/reports/6_final_floorplan_release13.rpt 2>&1 \
-	  || { grep "^Check\|^  \|^Floorplan" $(LP_RESULTS_DIR)/reports/6_final_floorplan_release13.rpt; exit 1; }
-	@grep "^Macros compared\|^Floorplan check" $(LP_RESULTS_DIR)/reports/6_final_floorplan_release13.rpt
+	CHECK_DEF=$< START_DEF=$(ECO_RESULTS_DIR)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LP_RESULTS_DIR)/reports/6_final_floorplan_eco.rpt 2>&1 \
+	  || { grep "^Check\|^  \|^Floorplan" $(LP_RESULTS_DIR)/reports/6_final_floorplan_eco.rpt; exit 1; }
+	@grep "^Macros compared\|^Floorplan check" $(LP_RESULTS_DIR)/reports/6_final_floorplan_eco.rpt
 
 # HAND-OFF
-# The views are written and read back as release 1.2's are. The chip swaps
-# them for release 1.3's, so the abstract's size and pins must equal release
-# 1.3's; each corner's insertion delay is reported for the chip's balancing.
+# The views are written and read back as the spare stage's are. The chip
+# swaps them for another level's, so the abstract's size and pins must equal
+# the kit ECO's; each corner's insertion delay is reported for the chip's
+# balancing.
 LP_VIEWS_DIR := $(LP_RESULTS_DIR)/views
-LP_START_LEF ?= $(ECO3_RESULTS_DIR)/views/$(DESIGN_NAME).lef
+LP_START_LEF ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef
 
 .PHONY: lp-views lp-views-check lp-lef lp-insertion
 lp-views: $(LP_RESULTS_DIR)/6_final.gds
@@ -139,7 +140,7 @@ lp-views-check: lp-views
 
 # tests/cases/lef_pin_moved.sed makes an abstract that this must fail.
 lp-lef: lp-views
-	@test -f $(LP_START_LEF) || { echo "lp-lef: no release 1.3 abstract $(LP_START_LEF)"; exit 1; }
+	@test -f $(LP_START_LEF) || { echo "lp-lef: no kit ECO abstract $(LP_START_LEF)"; exit 1; }
 	python3 scripts/compare_lef_pins.py --start $(LP_START_LEF) --final $(LP_VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  > $(LP_RESULTS_DIR)/reports/lef_pins.rpt || { cat $(LP_RESULTS_DIR)/reports/lef_pins.rpt; exit 1; }
 	@cat $(LP_RESULTS_DIR)/reports/lef_pins.rpt

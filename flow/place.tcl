@@ -128,12 +128,44 @@ foreach {pin flop} $pin_registers {
 
 source [file join [file dirname [info script]] reset_tree.tcl]
 
+# FAR SCAN LINKS
+# A request register's net also carries a scan link to the next flop of its
+# chain. A link that runs more than 50 um gets a buffer of its own beside the
+# register, so that the request net stays short and the repair below buffers
+# the link alone. Without it, a buffer that the repair put ahead of an SRAM pin
+# drove the far link as well and left the pin over its slew limit.
+set far_links 0
+foreach {pin flop} $pin_registers {
+  if {![$pin isInputSignal]} {
+    continue
+  }
+  set net [$pin getNet]
+  lassign [$flop getLocation] flop_x flop_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SCD"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $flop_x) + abs($y - $flop_y) <= [ord::microns_to_dbu 50.0]} {
+      continue
+    }
+    set load [plain_name [$iterm getInst]]
+    set name [regsub -all {[^A-Za-z0-9_]} $load _]_scan_far
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $load/SCD] \
+      -location [list [ord::dbu_to_microns $flop_x] [ord::dbu_to_microns $flop_y]] -buffer_name $name -net_name $name
+    $net setDoNotTouch 1
+    incr far_links
+  }
+}
+puts "Far scan links split off SRAM request nets: $far_links"
+
 # REPAIR
 # The functional constraints hold scan_en and scan_in low, which keeps repair
 # and port buffering off their nets. They are let go for the repair so that
 # scan_en gets a buffer tree of its own and every scan input a port buffer. The
-# request registers' nets also carry a scan link, which may run far, so they
-# are opened for the repair too and held again after it.
+# request nets are opened for the repair too, since a mask register of the
+# derivative drives 32 SRAM pins, and held again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in]

@@ -15,15 +15,16 @@ from_ns = 896000
 to_ns = 3562557.44
 
 # PIN FOR PIN
-# The derivative is placed and routed anew, with release 1.3's macro places,
-# rows and grid. The chip swaps its GDS, netlist and timing views but keeps
-# its floorplan and its TopMetal2 straps, so the ports, their pins and order,
-# the outline and the supply layers under TopMetal2 stay release 1.3's.
+# The derivative is placed and routed anew, with the first close's macro
+# places, rows and grid and the released pins. The chip swaps its GDS,
+# netlist and timing views but keeps its floorplan and its TopMetal2 straps,
+# so the ports, their pins and order, the outline and the supply layers under
+# TopMetal2 stay those of the kit ECO level.
 [frozen]
-start = "build/prach_detector_eco3/6_final.def"
+start = "build/prach_detector_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "release 2.0 is a drop-in for release 1.3: the chip keeps its floorplan, pin shapes and TopMetal2 straps, which land on the block's TopMetal1 and TopVia1"
+reason = "the derivative is a drop-in for the kit ECO level and release 1.3: the chip keeps its floorplan, pin shapes and TopMetal2 straps, which land on the block's TopMetal1 and TopVia1"
 
 # UPDATED KIT
 [[corner]]
