@@ -114,8 +114,8 @@ function-lp: lp-source $(KIT_UPDATE_FILES)
 early-eco: $(RESULTS_DIR)/1_synth.v $(KIT_UPDATE_FILES) $(KIT_DROPPED_LIBS)
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --early $< --out $(ECO_RESULTS_DIR)/signoff_early
 
-ci: unit cancellation-test cancellation-test-off function eco3-unit function-lp lp-unit lp-unit-cases ci-flow lp-ci-flow \
-    early early-eco lp-early
+ci: unit cancellation-test cancellation-test-off faults faults-cases function eco3-unit function-lp lp-unit lp-unit-cases \
+    ci-flow lp-ci-flow early early-eco lp-early
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -206,7 +206,7 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - 0
      - bits 12:0, chips; the whole 32-bit value written is clamped, so a
        write above 5119 stores 5119. With strobes 5,120 chips apart it may
-       fall by at most 2,136 from one strobe to the next (specification,
+       fall by at most 1,945 from one strobe to the next (specification,
        Latency)
    * - 0x03
      - WINDOW_LENGTH
@@ -263,8 +263,11 @@ Unused bits read 0. Writes to read-only or unused addresses are ignored.
      - OVERRUNS
      - RO
      - 0
-     - bits 15:0, searches whose overrun state was set, counted when it is
-       set (specification, Overrun); a core reset leaves the count
+     - bits 15:0, searches whose overrun state was set, counted when the
+       search's state is set: at its start if its record's check has fired,
+       else when its own check fires (specification, Overrun). A core reset
+       leaves the count, and a record that a core reset clears before its
+       search starts is not counted.
    * - 0x0D
      - DROPPED_RECORDS
      - RO

@@ -361,24 +361,27 @@ Latency
   total is about 80,800 cycles against the bound of 90,000, which leaves
   about 10% margin.
 
-  A search starts only when no search is active, so a window that ends soon
-  after the one before it waits for that search. The earlier search takes up
-  to about 80,800 cycles and the bound leaves 9,200 cycles for the wait, so
-  the bound holds for a search whose window ends at least 71,600 cycles,
-  2,984 chips at the fastest legal rate, after the window before it. With
-  strobes 5,120 chips apart, WINDOW_OFFSET may then fall by at most 2,136
-  chips from one strobe to the next. A larger fall, or strobes closer than
-  the slot period, delays the later search past the bound and can let capture
-  overrun it.
+  A search starts only when no search is active, so a window that ends less
+  than one search, D = 80,800 cycles, after the one before it waits. With
+  strobes 5,120 chips apart that takes a fall of WINDOW_OFFSET of over 1,753
+  chips at the fastest legal rate, and three such falls in a row would exceed
+  the offset's range, so at most two searches wait one behind the other. With
+  windows ending G cycles apart, the second of them ends D + 2(D - G) after
+  its window, which meets the bound for G of at least 76,200 cycles, 3,175
+  chips at one chip in 24 cycles. WINDOW_OFFSET may then fall by at most
+  1,945 chips from one strobe to the next. A larger fall, or strobes closer
+  than the slot period, delays a later search past the bound and can let
+  capture overrun it.
 
   The workload run prints ``FIGURE latency_cycles N`` as the
   largest, over its searches, of the cycles from the ``sample_valid`` of chip
   W + 4222 to the cycle in which the pass-2 end record is accepted.
 
 Buffer margin
-  During a search at 24 cycles a chip about 3,370 chips arrive. The window
-  holds 4,223 chips, so capture reaches W + 7,593 at most, below the overrun
-  mark of W + 8,161 at the earliest. At one chip in 12 cycles, capture reaches
+  During a search at 24 cycles a chip about 3,370 chips arrive, and a search
+  that waits as Latency allows waits at most 9,200 cycles, 383 chips. The
+  window holds 4,223 chips, so capture reaches W + 7,976 at most, below the
+  overrun mark of W + 8,161 at the earliest. At one chip in 12 cycles, capture reaches
   the mark in about 47,000 cycles and the search is flagged.
 
 Resets
