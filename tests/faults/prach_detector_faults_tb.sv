@@ -1,4 +1,4 @@
-// Top-level bench for capture writes into blocks under cancellation and for overrun of queued searches.
+// Top-level bench for capture writes under cancellation, overrun of queued searches and queued latency.
 `timescale 1ns / 1ps
 
 module prach_detector_faults_tb;
@@ -33,6 +33,8 @@ module prach_detector_faults_tb;
   // A guard block write this close before a pass's end record may fall on
   // either side of the pass's last block read, so a case must keep clear of it.
   localparam longint CHECK_MARGIN = 5000;
+
+  localparam longint LATENCY_BOUND = 90_000;
 
   // PORTS
   logic        clk;
@@ -97,6 +99,7 @@ module prach_detector_faults_tb;
     bit       modelled;
     longint   ready_cycle;          // capture write of the pair that holds the window's last chip
     longint   guard_cycle;          // first capture write to the guard block after that
+    longint   last_chip_cycle;      // sample_valid of chip W + 4222
   } search_t;
 
   detector_model  model;
@@ -324,6 +327,9 @@ module prach_detector_faults_tb;
                  && (chip_index % BUFFER_CHIPS) / 16 == guard_block(searches[i].window))
           searches[i].guard_cycle = write_cycle;
       end
+    foreach (searches[i])
+      if (chip_index == searches[i].window + WINDOW_CHIPS - 1)
+        searches[i].last_chip_cycle = cycle;
     chip_index++;
     foreach (searches[i])
       if (!searches[i].modelled && chip_index > ((searches[i].window + WINDOW_CHIPS - 1) | 1)) begin
@@ -344,6 +350,7 @@ module prach_detector_faults_tb;
     info.modelled = 1'b0;
     info.ready_cycle = -1;
     info.guard_cycle = -1;
+    info.last_chip_cycle = -1;
     searches.push_back(info);
     $display("strobe at cycle %0d: window %0d, guard block %0d", cycle, info.window, guard_block(info.window));
   endfunction
@@ -719,6 +726,8 @@ module prach_detector_faults_tb;
   // waits. Search 1 masks every signature, so that it cancels nothing from the
   // overwritten buffer. Search 2's window lies 4,532 chips past its strobe and
   // waits for search 1, but capture does not come back to it in time.
+  // OVERRUNS must count search 1 when it starts, not when its guard block is
+  // written.
   task automatic test_queued_offsets();
     setting_t setting_0 = settings('h0180, 128, 4000, 'hFFFF);
     setting_t setting_1 = settings('h0180, 128, 4000, 'h0000);
@@ -754,15 +763,162 @@ module prach_detector_faults_tb;
       @(posedge clk);
     cycles(1000);
     apply(setting_1);
+    require(searches[1].guard_cycle >= 0, "search 1's guard block is written before search 0's window is ready");
+    check_register(OVERRUNS, 0, "OVERRUNS while search 1 waits with its guard block written");
+    require(pass_end_cycle.size() < 2, "search 0 runs until after the first OVERRUNS read");
+
     wait_end_records(2, 200_000);
     cycles(500);
+    check_register(OVERRUNS, 1, "OVERRUNS once search 1 has started");
     apply(setting_2);
+    require(pass_end_cycle.size() == 2, "search 1 is in its pass 1 at the second OVERRUNS read");
     wait_end_records(6, 300_000);
     chip_limit = chip_index;
     cycles(200);
     require(searches[1].guard_cycle >= 0 && searches[1].guard_cycle < pass_end_cycle[1],
             "search 1's guard block is written before search 0 ends");
     require(searches[2].ready_cycle < pass_end_cycle[3], "search 2's window is ready before search 1 ends");
+    check_results();
+  endtask
+
+  // CORE RESET OF A FLAGGED RECORD
+  // Searches 1 and 2 start at their strobes on block edges and wait behind
+  // search 0, whose window lies 5,119 chips past its strobe, so capture writes
+  // both guard blocks while they wait. Every search masks all signatures and
+  // takes two bare passes. Search 1 is counted when it starts. A core reset
+  // during its pass 1 then clears search 2's flagged record, which must not be
+  // counted, and must leave the count of search 1.
+  task automatic test_overrun_reset();
+    setting_t    setting = settings('h0180, 128, 4000, 'h0000);
+    longint      window_1 = 16 * 27;
+    longint      window_2 = 16 * 28;
+    logic [31:0] status;
+    logic [31:0] expected [$];
+
+    watchdog_cycles = 500_000;
+    power_on();
+    configure(setting, 5119);
+    source.noise_sigma = 1024;
+    stream(24, 32);
+    wait_chip(32);
+
+    strobe(setting, 1, 32);
+    stream(24, window_1 + 40);
+    write_register(WINDOW_OFFSET, 0);
+    strobe(setting, 1, window_1);
+    strobe(setting, 1, window_2);
+    require(searches[1].window == window_1 && searches[2].window == window_2,
+            "searches 1 and 2 start their windows at their strobes");
+
+    stream(24, 40_000);
+    while (searches[0].ready_cycle < 0)
+      @(posedge clk);
+    require(searches[1].guard_cycle >= 0 && searches[2].guard_cycle >= 0,
+            "capture writes both guard blocks before search 0's window is ready");
+    check_register(OVERRUNS, 0, "OVERRUNS while searches 1 and 2 wait with their guard blocks written");
+
+    wait_end_records(2, 200_000);
+    cycles(500);
+    check_register(OVERRUNS, 1, "OVERRUNS once search 1 has started");
+    ring_access(1'b0, STATUS, 32'd0, status);
+    require(status == 32'h25, $sformatf("search 1 runs with search 2 waiting before the core reset (STATUS %h)", status));
+
+    // CORE RESET
+    chip_limit = chip_index;
+    write_register(CONTROL, 32'h3);
+    require(pass_end_cycle.size() == 2, "search 1 is in its pass 1 at the core reset");
+    cycles(100);
+    check_register(STATUS, 32'h0, "STATUS after the core reset");
+    check_register(CHIP_COUNT, 32'h0, "CHIP_COUNT after the core reset");
+    check_register(OVERRUNS, 1, "OVERRUNS after the core reset");
+
+    // Search 2 would have started about 75,000 cycles after search 1.
+    cycles(100_000);
+    check_register(OVERRUNS, 1, "OVERRUNS after search 2's start time");
+    check_register(SEARCHES, 1, "SEARCHES");
+    check_register(DETECTIONS_1, 0, "DETECTIONS_1");
+    check_register(DETECTIONS_2, 0, "DETECTIONS_2");
+    check_register(DROPPED_STROBES, 0, "DROPPED_STROBES");
+    check_register(DROPPED_RECORDS, 0, "DROPPED_RECORDS");
+
+    foreach (record_data[i])
+      if (record_search[i] == 0)
+        expected.push_back(record_data[i]);
+    if (seen_data.size() != expected.size())
+      fail($sformatf("%0d records, expected search 0's %0d", seen_data.size(), expected.size()));
+    for (int i = 0; i < seen_data.size() && i < expected.size(); i++)
+      if (seen_data[i] !== {1'b0, expected[i][30:0]})
+        fail($sformatf("record %s, expected %s", describe(seen_data[i]), describe({1'b0, expected[i][30:0]})));
+  endtask
+
+  // CHAIN OF OFFSET FALLS
+  // Strobes 5,120 chips apart at the fastest legal rate, with WINDOW_OFFSET
+  // 5119, 5119 - F and 5119 - 2F (+offset_fall=F), queue searches 1 and 2 one
+  // behind the other. Every pass has four detections, so each search takes
+  // its longest, and each must end within the latency bound without overrun.
+  task automatic test_chain();
+    setting_t setting = settings('h0180, 128, 4000, 'hFFFF);
+    int       fall = 1945;
+    longint   strobe_chips [3];
+    longint   windows [3];
+    longint   guard_chip;
+    int       flagged [$];
+
+    void'($value$plusargs("offset_fall=%d", fall));
+    require(fall >= 0 && 2 * fall <= 5119, $sformatf("offset fall %0d keeps WINDOW_OFFSET in range", fall));
+    watchdog_cycles = 800_000;
+    power_on();
+    configure(setting, 5119);
+    source.noise_sigma = 1024;
+    stream(24, 32);
+    wait_chip(32);
+
+    for (int i = 0; i < 3; i++) begin
+      strobe_chips[i] = 32 + 5120 * i;
+      windows[i] = strobe_chips[i] + 5119 - fall * i;
+      source.add_user(setting.code, 3, windows[i], 40, 2300, 2);
+      source.add_user(setting.code, 12, windows[i], 131, 2100, 9, 256, 0, 210, 6);
+      source.add_user(setting.code, 6, windows[i], 222, 2200, 13);
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0)
+        write_register(WINDOW_OFFSET, 5119 - fall * i);
+      stream(24, strobe_chips[i] + 40);
+      strobe(setting, 1, strobe_chips[i]);
+      require(searches[i].window == windows[i], $sformatf("search %0d's window starts at chip %0d", i, windows[i]));
+    end
+
+    // Stop the source one block short of search 2's guard block. Past the
+    // limit, search 2 ends close to capture's write to that block, and a
+    // write within the check margin would stop the run on a scenario check.
+    guard_chip = windows[2] - windows[2] % 16 - 16 + BUFFER_CHIPS;
+    stream(24, guard_chip);
+    wait_end_records(6, 500_000);
+    chip_limit = chip_index;
+    cycles(200);
+
+    foreach (searches[i]) begin
+      int     detections [2] = '{0, 0};
+      longint end_cycle = pass_end_cycle[2 * i + 1];
+      longint latency = end_cycle - searches[i].last_chip_cycle;
+
+      foreach (record_data[j])
+        if (record_search[j] == i && record_data[j][15:0] != 0)
+          detections[record_data[j][28]]++;
+      require(detections[0] == MAX_DETECTIONS && detections[1] == MAX_DETECTIONS,
+              $sformatf("search %0d has four detections in each pass", i));
+      $display("search %0d: chip W + 4222 at cycle %0d, pass-2 end record at cycle %0d, latency %0d cycles",
+               i, searches[i].last_chip_cycle, end_cycle, latency);
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("search %0d ends %0d cycles after chip W + 4222 (cycles %0d to %0d), over the latency bound of %0d",
+                       i, latency, searches[i].last_chip_cycle, end_cycle, LATENCY_BOUND));
+    end
+
+    flagged = seen_data.find_index(item) with (item[31]);
+    if (flagged.size() > 0)
+      fail($sformatf("%0d records are flagged, first %s, but no search of the chain may be overrun", flagged.size(),
+                     describe(seen_data[flagged[0]])));
+    check_register(OVERRUNS, 0, "OVERRUNS after the chain");
     check_results();
   endtask
 
@@ -787,6 +943,8 @@ module prach_detector_faults_tb;
       "capture_cancel": test_capture_cancel();
       "queued_strobes": test_queued_strobes();
       "queued_offsets": test_queued_offsets();
+      "overrun_reset":  test_overrun_reset();
+      "chain":          test_chain();
       default:          stop($sformatf("no case named %s", test_name));
     endcase
 
