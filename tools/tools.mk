@@ -279,21 +279,29 @@ eco3-gate-wrap: eco3-source
 # Every case of the fault bench on the RTL at LANES = 2 and 3 and on the
 # derivative's source, whose buffer map the bench reads with SPLIT_BUFFER.
 # A run passes on its exit code and BENCH PASS. With FAULT_EXPECT=fail a run
-# must fail instead, on its fault's own ERROR lines and on no scenario check,
-# as faults-cases asks of copies that tests/cases/faults_unmended.patch and
-# faults_unmended_lp.patch take back to the RTL before the two fixes.
+# must fail instead, on its fault's own ERROR lines (FAULT_MATCH, or the
+# case's usual fault) and on no scenario check. faults-cases asks that of
+# copies that tests/cases/faults_unmended.patch and faults_unmended_lp.patch
+# take back to the RTL before the two fixes, of the chain with the offset
+# fall of tests/cases/latency_chain_fall.txt at LANES = 2, where it must miss
+# the latency bound, and of copies with a tests/cases/overrun_*.patch, which
+# count OVERRUNS at the wrong time or arm a record's check at its strobe.
 FAULT_BENCH := tests/faults/prach_detector_faults_tb.sv
-FAULT_CASES := capture_cancel queued_strobes queued_offsets
+FAULT_CASES := capture_cancel queued_strobes queued_offsets overrun_reset chain
+FAULT_LEVELS := base lanes3 lp
 FAULT_BASE_RTL ?= $(RTL_FILES)
 FAULT_LP_DIR ?= $(LP_SOURCE_DIR)
 FAULT_LOG_DIR ?= $(LOG_DIR)/faults
 FAULT_EXPECT ?= pass
+FAULT_MATCH ?=
+FAULT_PLUSARGS ?=
 FAULT_COPIES = $(LOG_DIR)/faults_unmended
+FAULT_OVERRUN_COPIES = $(LOG_DIR)/faults_overruns
 
 .PHONY: faults faults-cases
 faults: lp-source
 	@mkdir -p $(FAULT_LOG_DIR)
-	@for level in base lanes3 lp; do \
+	@for level in $(FAULT_LEVELS); do \
 	  for name in $(FAULT_CASES); do \
 	    log=$(FAULT_LOG_DIR)/$${level}_$$name.log; \
 	    case $$level in \
@@ -302,12 +310,16 @@ faults: lp-source
 	      lp)     defines=+define+SPLIT_BUFFER; \
 	              sources="$$(ls $(FAULT_LP_DIR)/rtl/*.sv) $(FAULT_LP_DIR)/model/prach_model.sv $(FAULT_LP_DIR)/tb/ring_driver.sv" ;; \
 	    esac; \
-	    case $$name in \
-	      capture_cancel) fault="written by capture at cycle" ;; \
-	      *)              fault="carries overrun 0, expected 1" ;; \
-	    esac; \
+	    fault="$(FAULT_MATCH)"; \
+	    if [ -z "$$fault" ]; then \
+	      case $$name in \
+	        capture_cancel) fault="written by capture at cycle" ;; \
+	        chain)          fault="over the latency bound" ;; \
+	        *)              fault="carries overrun 0, expected 1" ;; \
+	      esac; \
+	    fi; \
 	    $(SIM) sim +define+FUNCTIONAL $$defines $(SIM_MODELS) $$sources $(FAULT_BENCH) --top prach_detector_faults_tb \
-	      --timescale 1ns/1ps --threads 1 +test=$$name +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	      --timescale 1ns/1ps --threads 1 +test=$$name $(FAULT_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $(FAULT_EXPECT) = fail ]; then \
 	      [ $$status -ne 0 ] && grep -qx "BENCH FAIL" $$log && grep -q "^ERROR.*$$fault" $$log && ! grep -q "^ERROR.*scenario:" $$log \
@@ -328,8 +340,34 @@ faults-cases: lp-source
 	cp -r $(LP_SOURCE_DIR)/rtl $(LP_SOURCE_DIR)/model $(LP_SOURCE_DIR)/tb $(FAULT_COPIES)/lp/
 	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/base < tests/cases/faults_unmended.patch
 	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/lp < tests/cases/faults_unmended_lp.patch
-	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_BASE_RTL="$(addprefix $(FAULT_COPIES)/base/,$(RTL_FILES))" \
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES="capture_cancel queued_strobes queued_offsets" \
+	  FAULT_BASE_RTL="$(addprefix $(FAULT_COPIES)/base/,$(RTL_FILES))" \
 	  FAULT_LP_DIR=$(FAULT_COPIES)/lp FAULT_LOG_DIR=$(FAULT_COPIES)/logs
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES=chain FAULT_LEVELS="base lp" \
+	  FAULT_PLUSARGS="$$(cat tests/cases/latency_chain_fall.txt)" FAULT_LOG_DIR=$(LOG_DIR)/faults_latency
+	rm -rf $(FAULT_OVERRUN_COPIES)
+	for patch in overrun_counted_at_check overrun_count_core_reset overrun_armed_at_strobe; do \
+	  mkdir -p $(FAULT_OVERRUN_COPIES)/$$patch/base $(FAULT_OVERRUN_COPIES)/$$patch/lp || exit 1; \
+	  cp -r rtl $(FAULT_OVERRUN_COPIES)/$$patch/base/ || exit 1; \
+	  cp -r $(LP_SOURCE_DIR)/rtl $(LP_SOURCE_DIR)/model $(LP_SOURCE_DIR)/tb $(FAULT_OVERRUN_COPIES)/$$patch/lp/ || exit 1; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(FAULT_OVERRUN_COPIES)/$$patch/base < tests/cases/$$patch.patch || exit 1; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(FAULT_OVERRUN_COPIES)/$$patch/lp < tests/cases/$$patch.patch || exit 1; \
+	done
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES="queued_offsets overrun_reset" FAULT_LEVELS="base lp" \
+	  FAULT_MATCH="OVERRUNS .*reads" \
+	  FAULT_BASE_RTL="$(addprefix $(FAULT_OVERRUN_COPIES)/overrun_counted_at_check/base/,$(RTL_FILES))" \
+	  FAULT_LP_DIR=$(FAULT_OVERRUN_COPIES)/overrun_counted_at_check/lp \
+	  FAULT_LOG_DIR=$(FAULT_OVERRUN_COPIES)/overrun_counted_at_check/logs
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES=overrun_reset FAULT_LEVELS="base lp" \
+	  FAULT_MATCH="OVERRUNS .*reads" \
+	  FAULT_BASE_RTL="$(addprefix $(FAULT_OVERRUN_COPIES)/overrun_count_core_reset/base/,$(RTL_FILES))" \
+	  FAULT_LP_DIR=$(FAULT_OVERRUN_COPIES)/overrun_count_core_reset/lp \
+	  FAULT_LOG_DIR=$(FAULT_OVERRUN_COPIES)/overrun_count_core_reset/logs
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES=chain FAULT_LEVELS="base lp" \
+	  FAULT_MATCH="no search of the chain may be overrun" \
+	  FAULT_BASE_RTL="$(addprefix $(FAULT_OVERRUN_COPIES)/overrun_armed_at_strobe/base/,$(RTL_FILES))" \
+	  FAULT_LP_DIR=$(FAULT_OVERRUN_COPIES)/overrun_armed_at_strobe/lp \
+	  FAULT_LOG_DIR=$(FAULT_OVERRUN_COPIES)/overrun_armed_at_strobe/logs
 
 # RELEASE 2.0 BUFFER BENCH
 # The derivative's buffer, wrappers and clock gate with the kit's models, on
