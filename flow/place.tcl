@@ -115,6 +115,19 @@ foreach port [get_ports {sample_* slot_strobe result_*}] {
     $inst setLocation $x $y
     incr port_registers
   }
+
+  # A buffer that timed placement left on the port's own net would stay where
+  # the register was, so every cell on that net moves beside the pin too.
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set width [[$inst getMaster] getWidth]
+    if {$pin_x < [$core_box xCenter]} {
+      set x [expr {[$core_box xMin] + [ord::microns_to_dbu 5.0]}]
+    } else {
+      set x [expr {[$core_box xMax] - [ord::microns_to_dbu 5.0] - $width}]
+    }
+    $inst setLocation $x [expr {max([$core_box yMin], min($pin_y, [$core_box yMax] - $row_height))}]
+  }
 }
 puts "Port registers: $port_registers moved to their pins"
 

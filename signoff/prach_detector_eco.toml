@@ -26,12 +26,12 @@ layers = ["TopMetal1", "TopVia1"]
 reason = "the late kit update is taken by ECO on the signed-off database"
 
 # ECO TARGET
-# Fewer than 10% of the signed-off layout's 54,888 instances, fill aside,
+# Fewer than 10% of the signed-off layout's 54,723 instances, fill aside,
 # may change.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 5488
+max = 5472
 
 # UPDATED KIT
 # scripts/kit_update.py writes the cells' Liberty and LEF without the delay
