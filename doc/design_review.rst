@@ -697,3 +697,47 @@ derivative ``prach_detector_lp``.
      - The specification states 2 ceil(L / 2) groups a pass.
      - the locked ``floors`` run on the derivative (L = 1 in 5,707 cycles
        against 4,191; L = 65 in 42,699 against 42,203)
+
+Release 2.1 review
+------------------
+
+W1 and W2 are the findings on the two rules that release 2.1 mends: a pair
+that capture writes into a block after the cancellation read it is left out
+of the block's write-back, and each slot record has its own overrun check,
+armed once its window is ready. No fault was found in the first rule or in
+the arming of the second: at most four blocks are in flight, so the low
+address bits tell them apart across address 511, no kept pair can hold a
+chip with a contribution, and the derivative's half masks follow its pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - W1
+     - The latency condition allowed a WINDOW_OFFSET fall of 2,136 chips a
+       strobe, but with strobes at 5,120 chips and offsets 5119, 2983 and
+       847 at 24 cycles a chip the third search waits for two and ends
+       97,196 cycles after its window.
+     - high
+     - At most two searches wait one behind the other, so the condition is
+       derived for that chain: windows 3,175 chips apart, a fall of at most
+       1,945 chips (specification, Latency).
+     - the fault bench's ``chain`` case at a fall of 1,945, and
+       ``tests/cases/latency_chain_fall.txt`` (a fall of 2,136), which must
+       fail
+   * - W2
+     - OVERRUNS read 0 while a record whose check had fired waited, where
+       the register row said it counts when the state is set.
+     - low
+     - The row says that a search is counted when its own state is set, at
+       its start for a record whose check fired, and that a record cleared
+       by a core reset before its search starts is not counted.
+     - the fault bench's ``queued_offsets`` case, with OVERRUNS read while
+       the record waits and after its search starts, and its
+       ``overrun_reset`` case; ``tests/cases/overrun_*.patch`` must fail
+       them

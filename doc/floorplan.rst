@@ -199,15 +199,20 @@ within 60 um.
 
 The nets between the macro pins and these registers are marked don't-touch.
 They take no buffer or delay cell, because hold at the macro inputs comes from
-the early macro clock (below). Repair opens the request nets once, since their
-scan link may run far.
+the early macro clock (below). A request register's scan link of over 50 um
+gets a buffer of its own beside the register before placement's repair, and a
+short link that misses hold gets one before hold repair, so that a repair
+never puts a cell ahead of an SRAM pin. Placement's repair still opens the
+request nets once, since a mask register of the derivative drives 32 pins.
 
 Pins
 ----
 
 Signal pins lie on Metal3 on the west and east edges and on Metal4 on the
 north edge, and every signal is routed on Metal1 to Metal5. The spans are the
-pin centres in the R09 DEF.
+pin centres in the R09 DEF. Since release 2.1 every level built from RTL takes
+its pins from ``flow/pins_release13.txt``, the pins of release 1.3's final
+DEF, which are those of R09.
 
 .. list-table::
    :header-rows: 1

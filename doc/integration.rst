@@ -744,26 +744,82 @@ left out, so the figures are estimates of that kind. Static IR drop is
 clusters and the bank, the bank's clock nets typed CLOCK), with their lists
 in ``eco/lp/``.
 
+Release 2.1
+-----------
+
+Release 2.1 mends two faults in every level and lays out the first close,
+the kit ECO and the derivative anew. Ports, pins (release 1.3's list), pin
+order, outline, macro places and the TopMetal1 grid are unchanged, and sign-off's
+``frozen`` check holds the derivative's to the kit ECO's. For the chip it
+changes:
+
+- what is seen at the pins: a chip that the source sends while a search
+  cancels is kept in the buffer however the source pauses, and a search whose
+  window capture overwrote while it waited carries overrun 1 in its records
+  and is counted in OVERRUNS when it starts. Searches meet the 90,000-cycle
+  bound while WINDOW_OFFSET falls by at most 1,945 chips from one strobe to
+  the next at strobes 5,120 chips apart (specification, Latency),
+- every view of the three levels, which replace the earlier sets whole,
+- the clock insertion delay that the chip balances its copies to:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - corner
+       - kit ECO
+       - derivative
+     * - ``clk``
+       - slow
+       - 2.629 ns
+       - 2.752 ns
+     * - ``clk``
+       - typical
+       - 1.668 ns
+       - 1.742 ns
+     * - ``clk``
+       - fast
+       - 1.129 ns
+       - 1.178 ns
+     * - ``ring_clk``
+       - slow
+       - 0.628 ns
+       - 0.642 ns
+     * - ``ring_clk``
+       - typical
+       - 0.401 ns
+       - 0.410 ns
+     * - ``ring_clk``
+       - fast
+       - 0.276 ns
+       - 0.281 ns
+
+- the scan chains: seven ``clk`` chains of 1,479 to 1,480 flops on the kit
+  ECO and 1,491 to 1,492 on the derivative, and one ``ring_clk`` chain of 73,
+  on the same ports.
+
+Over two whole slots of the workload at typical, with the SRAM accesses
+counted, the kit ECO draws 67.54 mW and the derivative 45.07 mW a copy
+(R39), so three copies of the derivative draw 135.2 mW against the 138 mW
+that the chip was given.
+
 Closes and views
 ----------------
 
-The first close is the signed-off layout of R09. The ECO on the late kit update
-(see Late kit update ECO) started from that database and changed cells only. It
-swapped the 130 delay gates and drive-16 cells in place, added 203 buffers
-(178 for hold, 25 for slew and capacitance), resized 35 cells and moved one
-buffer, 369 of 56,452 instances (0.65%, fill aside, R15). The changes are
-spread over the core, and ``eco/changed_instances.txt`` lists them with their
-cells.
-Outline, pins, macros and straps are those of the first close, and the
-floorplan check compares every macro of the ECO with the signed-off layout.
-The ECO is signed off on the updated kit (R15), with the logic, pins, outline,
-clock tree and grid layers held to the first close by the sign-off's
-``[frozen]`` table.
+Release 2.1's first close is the layout of R39, made from the mended RTL
+with the released pins. The ECO on the late kit update (see Late kit update
+ECO) started from that database and changed cells only: it swapped the
+banned delay gates and drive-16 cells in place, added 294 buffers and
+resized 146 cells, 440 of 54,723 instances (0.80%, fill aside, R39), listed
+with their cells in ``eco/changed_instances.txt``. Outline, pins, macros and
+straps are those of the first close, and the ECO is signed off on the
+updated kit with the logic, pins, outline, clock tree and grid layers held
+to the first close by the sign-off's ``[frozen]`` table.
 
 The chip takes the first close's views with the installed kit, and the ECO's
-views once it moves to the updated kit. Release 1.1 replaces the ECO's set
-with its own, on the updated kit, and release 1.2 replaces release 1.1's.
-The sets must not be mixed.
+views once it moves to the updated kit, or the derivative's in their place.
+The sets must not be mixed. The views of releases 1.1 to 2.0 are built at
+their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -772,23 +828,19 @@ The sets must not be mixed.
      - kit
      - made by
      - folder
-   * - first close (R09)
+   * - first close
      - as installed
      - ``make views``
      - ``build/prach_detector/views/``
-   * - ECO (R15)
+   * - kit ECO
      - updated, without the delay gates and drive-16 cells and with 12% more
        capacitance on Metal1 to Metal5
      - ``make eco-views``
      - ``build/prach_detector_eco/views/``
-   * - release 1.1 (R20)
+   * - low-power derivative
      - updated
-     - ``make eco2-views``
-     - ``build/prach_detector_eco2/views/``
-   * - release 1.2
-     - updated
-     - ``make spares-views``
-     - ``build/prach_detector_spares/views/``
+     - ``make lp-views``
+     - ``build/prach_detector_lp/views/``
 
 Each folder holds the same set of files.
 

@@ -1,12 +1,12 @@
 Releases
 ========
 
-Each release after the first adds one level, built by ECO on the final
-database of the release before it. The earlier levels stay as they are, and
-every release run rebuilds them from a clean clone with an empty ``build/``
-and compares their DEFs with the release before, byte for byte. The README
-gives each release's commit, level and runs in one table, and the targets
-table gives their figures.
+Releases 1.1 to 1.3 each added one level, built by ECO on the final
+database of the release before it, and their release runs rebuilt the
+earlier levels from a clean clone and compared their DEFs with the release
+before, byte for byte. Release 2.0 added a new layout from RTL, and release
+2.1 lays out all of its levels anew. The README gives each release's
+commit, levels and runs in one table.
 
 Release 1.0
 -----------
@@ -255,6 +255,57 @@ What release 2.0 closed:
 The runs that decided the measures, with the power table of each, are in
 ``runs/r31_low_power.rst``.
 
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of the RTL that were seen at the pins, in every
+level's copy: the frozen RTL at ``LANES`` = 2 and 3, release 1.3's patched
+copy and the derivative's.
+
+- A source that pauses after its window is ready can still be writing the
+  chips past the window's last chip while the search cancels, and the
+  cancellation wrote back whole blocks read a few cycles before, so a pair
+  that capture wrote in between was lost. The cancellation now tracks the
+  pairs captured into each block it has read and not yet written, and the
+  buffer leaves those words (in the derivative, those half words) out of the
+  block's write.
+- A search that waited behind another ran with overrun 0 over a window that
+  capture had overwritten, since the check was armed only from its start.
+  Each slot record now has its own check, armed once its window is ready,
+  and the search takes that state when it starts.
+
+The fault bench ``tests/faults/prach_detector_faults_tb.sv`` fails on both
+before the mend and passes after it on every level, and CI runs it with
+copies taken back before the mend. A review of the two rules found no fault
+in either, and found that the latency condition of the specification had to
+cover two searches waiting one behind the other (design review, W1 and W2).
+
+The RTL change needs new layouts. The first close was placed and routed
+again from synthesis with release 1.3's pin list, the kit ECO was rerun on
+it, and the derivative was laid out again; the flow now splits far scan
+links off the SRAM request nets at placement and short ones before hold
+repair on every level, and moves the cells on each port's net beside its
+pin (``runs/r37_mend.rst``). Releases 1.1 to 1.3 were ECOs on release 1.0's
+database, with hand-made lists that name its instances and nets, so they are
+not rebuilt: their stages stay in the tree and run at ``c90f5ca``, and the
+derivative, which holds their function pin for pin, is their replacement.
+
+R39, the whole sign-off of each new layout at commit ``d8c5807`` with
+``--record``, gave SIGNOFF PASS on ``prach_detector`` (29 checks, setup
++1.069 ns, hold +0.091 ns), ``prach_detector_eco`` (30, +0.478 ns, +0.082 ns,
+440 instances changed) and ``prach_detector_lp`` (30, +0.260 ns, +0.089 ns,
+45.07 mW), and the project's checks and the views' read-back passed on each:
+the derivative's abstract has the kit ECO's size and pins, and its Liberty
+models are within 7.1 ps of flat timing.
+
+What release 2.1 closed:
+
+- Both faults, on every level, with the fault bench in CI.
+- The latency bound's condition for searches that wait, and the overrun
+  rule and the OVERRUNS count stated as the design behaves.
+- The document gaps in the register rows, resets, error feedback and the
+  ring delay of the integration notes.
+
 Targets and results of releases 1.0 to 1.3
 ------------------------------------------
 
@@ -493,13 +544,17 @@ The README lists these in one line each. The detail is here.
   the thread count is part of each stage's record.
 - The view checks compare ``func`` timing only, and do not check the GDS or
   the SDC views.
-- The early sign-off of the four ECO levels runs on the synthesized
-  netlist, whose chains are not stitched yet, and judges whether the false
-  path to ``scan_out`` matches a path, which its help (``signoff help
-  early``) says it leaves out for unstitched chains. The item still fails on
-  sign-off 1.6d and is listed with a ``tool:`` reason in ``signoff/pending``,
-  for the early runs alone (R22a quotes the report). Every whole run finds
-  the path.
+- The early sign-off of the ECO levels runs on the synthesized netlist,
+  whose chains are not stitched yet, and judges whether the false path to
+  ``scan_out`` matches a path, which its help (``signoff help early``) says
+  it leaves out for unstitched chains. The item still fails on sign-off
+  1.6d, retried on release 2.1's kit ECO, and is listed with a ``tool:``
+  reason in ``signoff/pending``, for the early runs alone (R22a quotes the
+  report); the rows of the three retired levels stand for their runs at
+  ``c90f5ca``. Every whole run finds the path.
+- The items below on spares, the bank, the connection list and the
+  metal-only stage are about releases 1.2 and 1.3, which are built at
+  ``c90f5ca``.
 - Release 1.3 used the bank alone, with short wires and no antenna repair,
   so the cluster spares, their ``buf_4`` and their diodes are still untested
   in use. The hookup list shows ``rst_n``-only nets only around the register

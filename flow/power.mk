@@ -5,19 +5,13 @@
 # workload run, priced at the macro's typical energies, and what sign-off
 # leaves out is added as its generated signoff/power/<level>.toml. The
 # breakdown by group and unit goes beside the run.
-POWER_LEVELS := $(DESIGN_NAME) $(DESIGN_NAME)_eco $(ECO2_DESIGN) $(SPARES_DESIGN) $(ECO3_DESIGN) $(LP_DESIGN)
+POWER_LEVELS := $(DESIGN_NAME) $(DESIGN_NAME)_eco $(LP_DESIGN)
 POWER_DIR := build/power
 
 # Each level's design description, with the patched copy that it names.
 POWER_JSON_$(DESIGN_NAME) := design.json
 POWER_JSON_$(DESIGN_NAME)_eco := design.json
-POWER_JSON_$(ECO2_DESIGN) := $(ECO2_JSON)
-POWER_JSON_$(SPARES_DESIGN) := $(ECO2_JSON)
-POWER_JSON_$(ECO3_DESIGN) := $(ECO3_JSON)
 POWER_JSON_$(LP_DESIGN) := $(LP_JSON)
-POWER_SOURCE_$(ECO2_DESIGN) := eco2-source
-POWER_SOURCE_$(SPARES_DESIGN) := eco2-source
-POWER_SOURCE_$(ECO3_DESIGN) := eco3-source
 POWER_SOURCE_$(LP_DESIGN) := lp-source
 POWER_FILES = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(*d["files"], *d["bench"]["files"])')
 

@@ -384,3 +384,38 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.115
      - ``r31_low_power.rst``
+   * - R37
+     - 8f8600b to 87480c3
+     - mended RTL, all three layouts; first close's route stage stopped on
+       hold repair, then sign-off FAIL on slew at one SRAM pin and record
+     - +0.026
+     - 0
+     - +0.079
+     - none
+     - 0
+     - 1.084
+     - ``r37_mend.rst``
+   * - R38
+     - 87480c3
+     - request nets held through placement repair (derivative: 680 mask pins
+       over slew), then opened again; first close's port register check
+       failed on a stranded buffer
+     - +0.72 (close stage)
+     - 0
+     - +0.11 (close stage)
+     - none
+     - 0
+     -
+     - ``r37_mend.rst``
+   * - R39
+     - d8c5807
+     - release 2.1's layouts: whole sign-off with ``--record`` on
+       ``prach_detector`` (PASS 29), ``prach_detector_eco`` (PASS 30) and
+       ``prach_detector_lp`` (PASS 30), the project's checks and views
+     - +0.478 (kit ECO), +0.260 (derivative)
+     - 0
+     - +0.082, +0.089
+     - none
+     - 0
+     - 1.082, 1.107
+     - ``r37_mend.rst``

@@ -1,33 +1,33 @@
 name,figure,value
 prach_detector,bench_latency_cycles,79836
-prach_detector,cell_area_um2,1.08871e+06
+prach_detector,cell_area_um2,1.08035e+06
 prach_detector,core_area_um2,4.39975e+06
 prach_detector,die_area_um2,4.49301e+06
-prach_detector,excepted_endpoints,2938
+prach_detector,excepted_endpoints,3008
 prach_detector,exceptions,12
-prach_detector,hold_slack_ns,0.094826
+prach_detector,hold_slack_ns,0.091466
 prach_detector,max_delays_ns,48.51
 prach_detector,period_ns,8.51
-prach_detector,power_mw,66.3339
-prach_detector,setup_slack_ns,0.722366
-prach_detector,synth_cells,43795
-prach_detector,timed_endpoints,45166
-prach_detector,wire_length_um,5.05288e+06
+prach_detector,power_mw,66.6366
+prach_detector,setup_slack_ns,1.06868
+prach_detector,synth_cells,42579
+prach_detector,timed_endpoints,45376
+prach_detector,wire_length_um,5.00409e+06
 prach_detector_eco,bench_latency_cycles,79836
-prach_detector_eco,cell_area_um2,1.0892e+06
+prach_detector_eco,cell_area_um2,1.0818e+06
 prach_detector_eco,core_area_um2,4.39975e+06
 prach_detector_eco,die_area_um2,4.49301e+06
-prach_detector_eco,eco_changed_cells,386
-prach_detector_eco,excepted_endpoints,2938
+prach_detector_eco,eco_changed_cells,460
+prach_detector_eco,excepted_endpoints,3008
 prach_detector_eco,exceptions,12
-prach_detector_eco,hold_slack_ns,0.099025
+prach_detector_eco,hold_slack_ns,0.08238
 prach_detector_eco,max_delays_ns,48.51
 prach_detector_eco,period_ns,8.51
-prach_detector_eco,power_mw,67.2273
-prach_detector_eco,setup_slack_ns,0.431025
-prach_detector_eco,synth_cells,43795
-prach_detector_eco,timed_endpoints,45166
-prach_detector_eco,wire_length_um,5.0507e+06
+prach_detector_eco,power_mw,67.5428
+prach_detector_eco,setup_slack_ns,0.478226
+prach_detector_eco,synth_cells,42579
+prach_detector_eco,timed_endpoints,45376
+prach_detector_eco,wire_length_um,4.99554e+06
 prach_detector_eco2,bench_latency_cycles,79836
 prach_detector_eco2,cell_area_um2,1.09483e+06
 prach_detector_eco2,core_area_um2,4.39975e+06
@@ -60,19 +60,19 @@ prach_detector_eco3,synth_cells,42713
 prach_detector_eco3,timed_endpoints,45564
 prach_detector_eco3,wire_length_um,5.10521e+06
 prach_detector_lp,bench_latency_cycles,79836
-prach_detector_lp,cell_area_um2,1.11547e+06
+prach_detector_lp,cell_area_um2,1.10679e+06
 prach_detector_lp,core_area_um2,4.39975e+06
 prach_detector_lp,die_area_um2,4.49301e+06
-prach_detector_lp,excepted_endpoints,3158
+prach_detector_lp,excepted_endpoints,3228
 prach_detector_lp,exceptions,12
-prach_detector_lp,hold_slack_ns,0.1049
+prach_detector_lp,hold_slack_ns,0.088542
 prach_detector_lp,max_delays_ns,48.51
 prach_detector_lp,period_ns,8.51
-prach_detector_lp,power_mw,45.701
-prach_detector_lp,setup_slack_ns,0.31334
-prach_detector_lp,synth_cells,43916
-prach_detector_lp,timed_endpoints,46398
-prach_detector_lp,wire_length_um,5.18173e+06
+prach_detector_lp,power_mw,45.0662
+prach_detector_lp,setup_slack_ns,0.260191
+prach_detector_lp,synth_cells,42771
+prach_detector_lp,timed_endpoints,46608
+prach_detector_lp,wire_length_um,4.82164e+06
 prach_detector_spares,bench_latency_cycles,79836
 prach_detector_spares,cell_area_um2,1.12429e+06
 prach_detector_spares,core_area_um2,4.39975e+06
