@@ -276,8 +276,9 @@ eco3-gate-wrap: eco3-source
 	@grep "^runs\|BENCH" $(ECO3_GATE_LOG)
 
 # FAULT BENCH
-# Every case of the fault bench on the RTL at LANES = 2 and 3 and on the
-# derivative's source, whose buffer map the bench reads with SPLIT_BUFFER.
+# Every case of the fault bench on the RTL at LANES = 2 and 3, on release
+# 1.3's patched copy and on the derivative's source, whose buffer map the
+# bench reads with SPLIT_BUFFER.
 # A run passes on its exit code and BENCH PASS. With FAULT_EXPECT=fail a run
 # must fail instead, on its fault's own ERROR lines (FAULT_MATCH, or the
 # case's usual fault) and on no scenario check. faults-cases asks that of
@@ -288,9 +289,10 @@ eco3-gate-wrap: eco3-source
 # count OVERRUNS at the wrong time or arm a record's check at its strobe.
 FAULT_BENCH := tests/faults/prach_detector_faults_tb.sv
 FAULT_CASES := capture_cancel queued_strobes queued_offsets overrun_reset chain
-FAULT_LEVELS := base lanes3 lp
+FAULT_LEVELS := base lanes3 r13 lp
 FAULT_BASE_RTL ?= $(RTL_FILES)
 FAULT_LP_DIR ?= $(LP_SOURCE_DIR)
+FAULT_R13_DIR ?= $(ECO3_SOURCE_DIR)
 FAULT_LOG_DIR ?= $(LOG_DIR)/faults
 FAULT_EXPECT ?= pass
 FAULT_MATCH ?=
@@ -299,7 +301,7 @@ FAULT_COPIES = $(LOG_DIR)/faults_unmended
 FAULT_OVERRUN_COPIES = $(LOG_DIR)/faults_overruns
 
 .PHONY: faults faults-cases
-faults: lp-source
+faults: lp-source eco3-source
 	@mkdir -p $(FAULT_LOG_DIR)
 	@for level in $(FAULT_LEVELS); do \
 	  for name in $(FAULT_CASES); do \
@@ -307,6 +309,8 @@ faults: lp-source
 	    case $$level in \
 	      base)   defines=; sources="$(FAULT_BASE_RTL) model/prach_model.sv tb/ring_driver.sv" ;; \
 	      lanes3) defines=+define+LANES3; sources="$(FAULT_BASE_RTL) model/prach_model.sv tb/ring_driver.sv" ;; \
+	      r13)    defines=; \
+	              sources="$$(ls $(FAULT_R13_DIR)/rtl/*.sv) $(FAULT_R13_DIR)/model/prach_model.sv $(FAULT_R13_DIR)/tb/ring_driver.sv" ;; \
 	      lp)     defines=+define+SPLIT_BUFFER; \
 	              sources="$$(ls $(FAULT_LP_DIR)/rtl/*.sv) $(FAULT_LP_DIR)/model/prach_model.sv $(FAULT_LP_DIR)/tb/ring_driver.sv" ;; \
 	    esac; \
@@ -340,7 +344,7 @@ faults-cases: lp-source
 	cp -r $(LP_SOURCE_DIR)/rtl $(LP_SOURCE_DIR)/model $(LP_SOURCE_DIR)/tb $(FAULT_COPIES)/lp/
 	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/base < tests/cases/faults_unmended.patch
 	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/lp < tests/cases/faults_unmended_lp.patch
-	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES="capture_cancel queued_strobes queued_offsets" \
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES="capture_cancel queued_strobes queued_offsets" FAULT_LEVELS="base lanes3 lp" \
 	  FAULT_BASE_RTL="$(addprefix $(FAULT_COPIES)/base/,$(RTL_FILES))" \
 	  FAULT_LP_DIR=$(FAULT_COPIES)/lp FAULT_LOG_DIR=$(FAULT_COPIES)/logs
 	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES=chain FAULT_LEVELS="base lp" \
