@@ -298,6 +298,15 @@ R39, the whole sign-off of each new layout at commit ``d8c5807`` with
 the derivative's abstract has the kit ECO's size and pins, and its Liberty
 models are within 7.1 ps of flat timing.
 
+Release 2.1 is commit ``e3cbb26``. A clean clone of it with an empty
+``build/`` ran ``make signoff`` in 68 minutes (R40): SIGNOFF PASS on the
+three levels (30, 31 and 31 checks), the project's checks passing, and the
+DEFs and netlists equal byte for byte to R39's. In the same clone (R41)
+``signoff run --release`` passed on ``prach_detector_eco`` and
+``prach_detector_lp`` (31 each), and ``make handoff`` wrote and read back the
+views of all three levels, with the lists in ``eco/`` rewritten equal
+(``runs/r37_mend.rst``).
+
 What release 2.1 closed:
 
 - Both faults, on every level, with the fault bench in CI.

@@ -126,5 +126,34 @@ eight chains (1,479 to 1,480 flops in the seven ``clk`` chains of the kit
 ECO, 73 in the ``ring_clk`` chain) and the four-state reset; the kit ECO's
 change list (0 faults) and floorplan; the derivative's floorplan check against the kit ECO, its layout checks, its spare checks (82 clusters of 24 cells and the bank of 32 flops, every logic cell within 220.4 um of a whole cluster), its buffer bench with its three broken copies, its scan flush (1,491 to 1,492 flops) and four-state reset.
 
-Not run here: a whole sign-off without ``--record`` on these layouts, which
-the release run R40 gives.
+R40: the release run
+--------------------
+
+A clean clone of release 2.1's commit ``e3cbb26`` with an empty ``build/``
+ran ``make signoff NUM_CORES=8`` in 68 minutes::
+
+   SIGNOFF PASS prach_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed on each level against R39's figures, every project
+check passed (``ECO changes: 440 of 54723 (0.80%): 294 added, 146 resized;
+0 faults``, three floorplan checks, the spare check, scan flush and
+four-state reset on each level), and the three final DEFs and netlists were
+equal byte for byte to R39's.
+
+R41: release sign-off and hand-off
+----------------------------------
+
+In R40's clone, ``signoff run --release`` with its own ``--out`` passed on
+both hand-off levels::
+
+   SIGNOFF PASS prach_detector_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+in 16 and 20 minutes, and ``make handoff`` (9 minutes, exit 0) wrote and read
+back the views of all three levels: all 24 view checks passed, the Liberty
+models are within 6.4, 6.6 and 7.1 ps of flat timing at slow on the first
+close, the kit ECO and the derivative, the derivative's abstract has the kit
+ECO's size and pins (``LEF pins and size: equal``), and the lists in
+``eco/`` were rewritten equal to the committed ones.

@@ -419,3 +419,26 @@ One row per run that reached a stage. Slack is in ns at the slow corner in
      - 0
      - 1.082, 1.107
      - ``r37_mend.rst``
+   * - R40
+     - e3cbb26
+     - release 2.1: ``make signoff`` on a clean clone, three levels (PASS 30,
+       31, 31), DEFs equal to R39's
+     - +0.478 (kit ECO), +0.260 (derivative)
+     - 0
+     - +0.082, +0.089
+     - none
+     - 0
+     - 1.082, 1.107
+     - ``r37_mend.rst``
+   * - R41
+     - e3cbb26
+     - release 2.1: ``signoff run --release`` on ``prach_detector_eco`` and
+       ``prach_detector_lp`` (PASS 31 each) and ``make handoff`` in R40's
+       clone
+     - +0.478, +0.260
+     - 0
+     - +0.082, +0.089
+     - none
+     - 0
+     - 1.082, 1.107
+     - ``r37_mend.rst``
