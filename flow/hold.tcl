@@ -20,11 +20,10 @@ foreach macro [[ord::get_db_block] getInsts] {
 }
 
 if {[info exists ::env(HOLD_SCAN_LINKS)] && $::env(HOLD_SCAN_LINKS) eq "split"} {
-  # A level that asks for it keeps the nets held and first gives each scan
-  # link off such a net that misses hold in either mode a buffer of its own
-  # at the scan input. The repair then pads that link alone. Opened, a net
-  # can get its padding at the driver, ahead of the SRAM pin, once the
-  # request registers sit behind a clock gate of their own.
+  # Every level keeps the nets held and first gives each scan link off such
+  # a net that misses hold in either mode a buffer of its own at the scan
+  # input. The repair then pads that link alone. Opened, a net can get its
+  # padding at the driver, ahead of the SRAM pin.
   foreach {net pin} $request_nets {
     $net setDoNotTouch 1
   }

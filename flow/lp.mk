@@ -52,8 +52,7 @@ lp-platform: $(LP_PLATFORM_DIR)/linked
 # copy and the updated platform. LP_LAYOUT_VARS holds what the derivative
 # sets apart from the first close.
 LP_PIN_PLACES := flow/pins_release13.txt
-LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_DIAMETER=100 POWER_RECOVERY=100 \
-  HOLD_SCAN_LINKS=split PIN_PLACES=$(LP_PIN_PLACES)
+LP_LAYOUT_VARS := CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_DIAMETER=100 POWER_RECOVERY=100
 LP_VARS = DESIGN_JSON=$(LP_JSON) RESULTS_DIR=$(LP_LAYOUT_DIR) PLATFORM_DIR=$(LP_PLATFORM_DIR) $(LP_LAYOUT_VARS)
 LP_STAGES := 1_synth.v 2_floorplan.odb 3_place.odb 4_1_cts.odb 4_cts.odb 5_route.odb 5_1_close.odb 6_final.odb
 
