@@ -52,6 +52,11 @@ port register check failed::
    sample_data[5]: ANTENNA_1/A is 654 um from the pin
    Port registers: 1 of 72 further than 150.0 um from their pins
 
+A whole sign-off of that first close, started by hand before its GDS was
+rebuilt, read the previous layout's GDS until the checks rebuilt it, and was
+stopped; its results were not used. The final runs were started only after
+each level's GDS was made.
+
 Timed placement had put a buffer on ``sample_data[5]`` at x = 627 um, where
 the register had been before placement moved it to the core edge, and the
 antenna repair put a diode beside the buffer. Placement now moves every cell
