@@ -725,8 +725,8 @@ chip with a contribution, and the derivative's half masks follow its pairs.
        97,196 cycles after its window.
      - high
      - At most two searches wait one behind the other, so the condition is
-       derived for that chain: windows 3,175 chips apart, a fall of at most
-       1,945 chips (specification, Latency).
+       derived for that chain: strobes 5,120 chips apart with WINDOW_OFFSET
+       falling by at most 1,945 chips a strobe (specification, Latency).
      - the fault bench's ``chain`` case at a fall of 1,945, and
        ``tests/cases/latency_chain_fall.txt`` (a fall of 2,136), which must
        fail

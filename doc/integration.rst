@@ -760,6 +760,9 @@ changes:
   bound while WINDOW_OFFSET falls by at most 1,945 chips from one strobe to
   the next at strobes 5,120 chips apart (specification, Latency),
 - every view of the three levels, which replace the earlier sets whole,
+- the registers: the kit ECO level has release 1.0's registers, without
+  FLOOR_1, FLOOR_2 and ERROR_WRAP; release 1.3's registers are the
+  derivative's,
 - the clock insertion delay that the chip balances its copies to:
 
   .. list-table::
@@ -817,7 +820,8 @@ updated kit with the logic, pins, outline, clock tree and grid layers held
 to the first close by the sign-off's ``[frozen]`` table.
 
 The chip takes the first close's views with the installed kit, and the ECO's
-views once it moves to the updated kit, or the derivative's in their place.
+views once it moves to the updated kit, or the derivative's in their place;
+only the derivative's have FLOOR_1, FLOOR_2 and ERROR_WRAP.
 The sets must not be mixed. The views of releases 1.1 to 2.0 are built at
 their release commits.
 

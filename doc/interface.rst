@@ -293,6 +293,8 @@ datapath.
 Release 1.0 has no FLOOR_1 or FLOOR_2. In it, addresses 0x0E and 0x0F are
 unused and read 0, like every address above 0x0D. Releases 1.0 to 1.2 have no
 ERROR_WRAP or CLEAR_WRAP: STATUS bit 6 reads 0, and CONTROL bit 2 is ignored.
+Release 2.1's ``prach_detector`` and ``prach_detector_eco`` have release 1.0's
+registers, and its ``prach_detector_lp`` has release 1.3's.
 
 Each register is written and read whole. A write changes the register file
 at once, but a search in progress keeps its snapshot of THRESHOLD, WINDOW_LENGTH,

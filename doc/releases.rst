@@ -289,6 +289,7 @@ pin (``runs/r37_mend.rst``). Releases 1.1 to 1.3 were ECOs on release 1.0's
 database, with hand-made lists that name its instances and nets, so they are
 not rebuilt: their stages stay in the tree and run at ``c90f5ca``, and the
 derivative, which holds their function pin for pin, is their replacement.
+Release 2.1's first close and kit ECO level have release 1.0's registers.
 
 R39, the whole sign-off of each new layout at commit ``d8c5807`` with
 ``--record``, gave SIGNOFF PASS on ``prach_detector`` (29 checks, setup
