@@ -106,6 +106,7 @@ module prach_detector_faults_tb;
   preamble_source source;
 
   string       test_name = "";
+  int          seed = 7;
   real         clk_period = 8.51;
   longint      watchdog_cycles = 600_000;
   int          errors = 0;
@@ -113,6 +114,7 @@ module prach_detector_faults_tb;
   logic [31:0] register_value [16];
 
   search_t     searches [$];
+  int          first_search = 0;    // first search since the last reset
   setting_t    next_setting;
   int          record_search [$];   // model records, by search
   logic [31:0] record_data [$];
@@ -346,7 +348,7 @@ module prach_detector_faults_tb;
     strobe_count--;
     info.window = chip_index + register_value[WINDOW_OFFSET];
     info.setting = next_setting;
-    info.number = searches.size() % 4;
+    info.number = (searches.size() - first_search) % 4;
     info.modelled = 1'b0;
     info.ready_cycle = -1;
     info.guard_cycle = -1;
@@ -784,18 +786,26 @@ module prach_detector_faults_tb;
   // CORE RESET OF A FLAGGED RECORD
   // Searches 1 and 2 start at their strobes on block edges and wait behind
   // search 0, whose window lies 5,119 chips past its strobe, so capture writes
-  // both guard blocks while they wait. Every search masks all signatures and
-  // takes two bare passes. Search 1 is counted when it starts. A core reset
+  // both guard blocks while they wait. These three mask all signatures and
+  // take two bare passes. Search 1 is counted when it starts. A core reset
   // during its pass 1 then clears search 2's flagged record, which must not be
-  // counted, and must leave the count of search 1.
+  // counted, and must leave the count of search 1. A search with detections
+  // in both passes then runs on a window written after the reset. It must give
+  // the model's records numbered as search 0, and the counters must add it to
+  // the counts that they kept.
   task automatic test_overrun_reset();
     setting_t    setting = settings('h0180, 128, 4000, 'h0000);
+    setting_t    setting_3 = settings('h0180, 128, 2900, 'hFFFF);
     longint      window_1 = 16 * 27;
     longint      window_2 = 16 * 28;
+    longint      restart;
+    longint      window_3;
+    int          found [2] = '{0, 0};
     logic [31:0] status;
     logic [31:0] expected [$];
+    logic [31:0] expected_3 [$];
 
-    watchdog_cycles = 500_000;
+    watchdog_cycles = 750_000;
     power_on();
     configure(setting, 5119);
     source.noise_sigma = 1024;
@@ -849,6 +859,52 @@ module prach_detector_faults_tb;
     for (int i = 0; i < seen_data.size() && i < expected.size(); i++)
       if (seen_data[i] !== {1'b0, expected[i][30:0]})
         fail($sformatf("record %s, expected %s", describe(seen_data[i]), describe({1'b0, expected[i][30:0]})));
+
+    // SEARCH AFTER THE CORE RESET
+    // Capture restarted at buffer chip 0, so the source skips to the next lap
+    // boundary, where its chip numbers again equal buffer chips modulo 8,192.
+    first_search = searches.size();
+    restart = (chip_index / BUFFER_CHIPS + 1) * BUFFER_CHIPS;
+    chip_index = restart;
+    window_3 = restart + 32 + 700;
+    apply(setting_3);
+    write_register(WINDOW_OFFSET, 700);
+    source.add_user(setting_3.code, 4, window_3, 58, 2300, 3);
+    source.add_user(setting_3.code, 11, window_3, 143, 2100, 8, 256, 0, 215, 5);
+    source.add_user(setting_3.code, 1, window_3, 231, 2200, 12);
+    stream(24, restart + 32);
+    wait_chip(restart + 32);
+    strobe(setting_3, 1, restart + 32);
+    require(searches[3].window == window_3, "the search after the core reset starts its window 700 chips after chip 32");
+
+    stream(24, window_3 + WINDOW_CHIPS + 1);
+    wait_end_records(4, 300_000);
+    chip_limit = chip_index;
+    cycles(200);
+
+    foreach (record_data[i])
+      if (record_search[i] == first_search) begin
+        expected_3.push_back(record_data[i]);
+        if (record_data[i][15:0] != 0)
+          found[record_data[i][28]]++;
+      end
+    require(found[0] > 0 && found[1] > 0, "the search after the core reset has detections in both passes");
+
+    // RECORDS AND COUNTERS AFTER THE CORE RESET
+    if (seen_data.size() != expected.size() + expected_3.size())
+      fail($sformatf("%0d records after the core reset, expected %0d", seen_data.size() - expected.size(),
+                     expected_3.size()));
+    for (int i = 0; i < expected_3.size() && expected.size() + i < seen_data.size(); i++)
+      if (seen_data[expected.size() + i] !== {1'b0, expected_3[i][30:0]})
+        fail($sformatf("after the core reset: record %s, expected %s", describe(seen_data[expected.size() + i]),
+                       describe({1'b0, expected_3[i][30:0]})));
+    check_register(SEARCHES, 2, "SEARCHES after the search that follows the core reset");
+    check_register(DETECTIONS_1, found[0], "DETECTIONS_1 after the search that follows the core reset");
+    check_register(DETECTIONS_2, found[1], "DETECTIONS_2 after the search that follows the core reset");
+    check_register(DROPPED_STROBES, 0, "DROPPED_STROBES after the search that follows the core reset");
+    check_register(OVERRUNS, 1, "OVERRUNS after the search that follows the core reset");
+    check_register(DROPPED_RECORDS, 0, "DROPPED_RECORDS after the search that follows the core reset");
+    check_register(STATUS, 32'h10, "STATUS after the search that follows the core reset");
   endtask
 
   // CHAIN OF OFFSET FALLS
@@ -936,7 +992,9 @@ module prach_detector_faults_tb;
       register_value[i] = '0;
     model = new();
     source = new();
-    source.seed(7);
+    void'($value$plusargs("seed=%d", seed));
+    source.seed(seed);
+    $display("source seed %0d", seed);
 
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
