@@ -278,7 +278,9 @@ eco3-gate-wrap: eco3-source
 # FAULT BENCH
 # Every case of the fault bench on the RTL at LANES = 2 and 3, on release
 # 1.3's patched copy and on the derivative's source, whose buffer map the
-# bench reads with SPLIT_BUFFER.
+# bench reads with SPLIT_BUFFER. Every run takes the source seed FAULT_SEED,
+# and the RTL at LANES = 2 runs every case again at FAULT_SECOND_SEED (none
+# when empty). Each log is named by level, case and seed.
 # A run passes on its exit code and BENCH PASS. With FAULT_EXPECT=fail a run
 # must fail instead, on its fault's own ERROR lines (FAULT_MATCH, or the
 # case's usual fault) and on no scenario check. faults-cases asks that of
@@ -286,7 +288,8 @@ eco3-gate-wrap: eco3-source
 # take back to the RTL before the two fixes, of the chain with the offset
 # fall of tests/cases/latency_chain_fall.txt at LANES = 2, where it must miss
 # the latency bound, and of copies with a tests/cases/overrun_*.patch, which
-# count OVERRUNS at the wrong time or arm a record's check at its strobe.
+# count OVERRUNS at the wrong time, arm a record's check at its strobe or keep
+# the search number through a core reset. These runs take FAULT_SEED only.
 FAULT_BENCH := tests/faults/prach_detector_faults_tb.sv
 FAULT_CASES := capture_cancel queued_strobes queued_offsets overrun_reset chain
 FAULT_LEVELS := base lanes3 r13 lp
@@ -297,15 +300,21 @@ FAULT_LOG_DIR ?= $(LOG_DIR)/faults
 FAULT_EXPECT ?= pass
 FAULT_MATCH ?=
 FAULT_PLUSARGS ?=
+FAULT_SEED ?= 7
+FAULT_SECOND_SEED ?= 11
+FAULT_RUNS = $(addsuffix :$(FAULT_SEED),$(FAULT_LEVELS)) \
+  $(if $(FAULT_SECOND_SEED),$(addsuffix :$(FAULT_SECOND_SEED),$(filter base,$(FAULT_LEVELS))))
 FAULT_COPIES = $(LOG_DIR)/faults_unmended
 FAULT_OVERRUN_COPIES = $(LOG_DIR)/faults_overruns
 
 .PHONY: faults faults-cases
 faults: lp-source eco3-source
 	@mkdir -p $(FAULT_LOG_DIR)
-	@for level in $(FAULT_LEVELS); do \
+	@for run in $(FAULT_RUNS); do \
+	  level=$${run%:*}; \
+	  seed=$${run#*:}; \
 	  for name in $(FAULT_CASES); do \
-	    log=$(FAULT_LOG_DIR)/$${level}_$$name.log; \
+	    log=$(FAULT_LOG_DIR)/$${level}_$${name}_seed$$seed.log; \
 	    case $$level in \
 	      base)   defines=; sources="$(FAULT_BASE_RTL) model/prach_model.sv tb/ring_driver.sv" ;; \
 	      lanes3) defines=+define+LANES3; sources="$(FAULT_BASE_RTL) model/prach_model.sv tb/ring_driver.sv" ;; \
@@ -323,16 +332,16 @@ faults: lp-source eco3-source
 	      esac; \
 	    fi; \
 	    $(SIM) sim +define+FUNCTIONAL $$defines $(SIM_MODELS) $$sources $(FAULT_BENCH) --top prach_detector_faults_tb \
-	      --timescale 1ns/1ps --threads 1 +test=$$name $(FAULT_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	      --timescale 1ns/1ps --threads 1 +test=$$name +seed=$$seed $(FAULT_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $(FAULT_EXPECT) = fail ]; then \
 	      [ $$status -ne 0 ] && grep -qx "BENCH FAIL" $$log && grep -q "^ERROR.*$$fault" $$log && ! grep -q "^ERROR.*scenario:" $$log \
-	        || { echo "faults $$level $$name: did not fail on its fault, see $$log"; exit 1; }; \
-	      echo "faults $$level $$name: failed as it must: $$(grep -m1 "^ERROR.*$$fault" $$log | cut -c1-150)"; \
+	        || { echo "faults $$level $$name seed $$seed: did not fail on its fault, see $$log"; exit 1; }; \
+	      echo "faults $$level $$name seed $$seed: failed as it must: $$(grep -m1 "^ERROR.*$$fault" $$log | cut -c1-150)"; \
 	    else \
 	      [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
-	        || { grep -m5 "^ERROR" $$log; echo "faults $$level $$name: failed, see $$log"; exit 1; }; \
-	      echo "faults $$level $$name: BENCH PASS"; \
+	        || { grep -m5 "^ERROR" $$log; echo "faults $$level $$name seed $$seed: failed, see $$log"; exit 1; }; \
+	      echo "faults $$level $$name seed $$seed: BENCH PASS"; \
 	    fi; \
 	  done; \
 	done
@@ -344,34 +353,39 @@ faults-cases: lp-source
 	cp -r $(LP_SOURCE_DIR)/rtl $(LP_SOURCE_DIR)/model $(LP_SOURCE_DIR)/tb $(FAULT_COPIES)/lp/
 	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/base < tests/cases/faults_unmended.patch
 	patch -p1 -s --no-backup-if-mismatch -d $(FAULT_COPIES)/lp < tests/cases/faults_unmended_lp.patch
-	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES="capture_cancel queued_strobes queued_offsets" FAULT_LEVELS="base lanes3 lp" \
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_SECOND_SEED= FAULT_CASES="capture_cancel queued_strobes queued_offsets" FAULT_LEVELS="base lanes3 lp" \
 	  FAULT_BASE_RTL="$(addprefix $(FAULT_COPIES)/base/,$(RTL_FILES))" \
 	  FAULT_LP_DIR=$(FAULT_COPIES)/lp FAULT_LOG_DIR=$(FAULT_COPIES)/logs
-	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES=chain FAULT_LEVELS="base lp" \
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_SECOND_SEED= FAULT_CASES=chain FAULT_LEVELS="base lp" \
 	  FAULT_PLUSARGS="$$(cat tests/cases/latency_chain_fall.txt)" FAULT_LOG_DIR=$(LOG_DIR)/faults_latency
 	rm -rf $(FAULT_OVERRUN_COPIES)
-	for patch in overrun_counted_at_check overrun_count_core_reset overrun_armed_at_strobe; do \
+	for patch in overrun_counted_at_check overrun_count_core_reset overrun_armed_at_strobe overrun_reset_search_number; do \
 	  mkdir -p $(FAULT_OVERRUN_COPIES)/$$patch/base $(FAULT_OVERRUN_COPIES)/$$patch/lp || exit 1; \
 	  cp -r rtl $(FAULT_OVERRUN_COPIES)/$$patch/base/ || exit 1; \
 	  cp -r $(LP_SOURCE_DIR)/rtl $(LP_SOURCE_DIR)/model $(LP_SOURCE_DIR)/tb $(FAULT_OVERRUN_COPIES)/$$patch/lp/ || exit 1; \
 	  patch -p1 -s --no-backup-if-mismatch -d $(FAULT_OVERRUN_COPIES)/$$patch/base < tests/cases/$$patch.patch || exit 1; \
 	  patch -p1 -s --no-backup-if-mismatch -d $(FAULT_OVERRUN_COPIES)/$$patch/lp < tests/cases/$$patch.patch || exit 1; \
 	done
-	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES="queued_offsets overrun_reset" FAULT_LEVELS="base lp" \
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_SECOND_SEED= FAULT_CASES="queued_offsets overrun_reset" FAULT_LEVELS="base lp" \
 	  FAULT_MATCH="OVERRUNS .*reads" \
 	  FAULT_BASE_RTL="$(addprefix $(FAULT_OVERRUN_COPIES)/overrun_counted_at_check/base/,$(RTL_FILES))" \
 	  FAULT_LP_DIR=$(FAULT_OVERRUN_COPIES)/overrun_counted_at_check/lp \
 	  FAULT_LOG_DIR=$(FAULT_OVERRUN_COPIES)/overrun_counted_at_check/logs
-	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES=overrun_reset FAULT_LEVELS="base lp" \
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_SECOND_SEED= FAULT_CASES=overrun_reset FAULT_LEVELS="base lp" \
 	  FAULT_MATCH="OVERRUNS .*reads" \
 	  FAULT_BASE_RTL="$(addprefix $(FAULT_OVERRUN_COPIES)/overrun_count_core_reset/base/,$(RTL_FILES))" \
 	  FAULT_LP_DIR=$(FAULT_OVERRUN_COPIES)/overrun_count_core_reset/lp \
 	  FAULT_LOG_DIR=$(FAULT_OVERRUN_COPIES)/overrun_count_core_reset/logs
-	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_CASES=chain FAULT_LEVELS="base lp" \
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_SECOND_SEED= FAULT_CASES=chain FAULT_LEVELS="base lp" \
 	  FAULT_MATCH="no search of the chain may be overrun" \
 	  FAULT_BASE_RTL="$(addprefix $(FAULT_OVERRUN_COPIES)/overrun_armed_at_strobe/base/,$(RTL_FILES))" \
 	  FAULT_LP_DIR=$(FAULT_OVERRUN_COPIES)/overrun_armed_at_strobe/lp \
 	  FAULT_LOG_DIR=$(FAULT_OVERRUN_COPIES)/overrun_armed_at_strobe/logs
+	@$(MAKE) --no-print-directory faults FAULT_EXPECT=fail FAULT_SECOND_SEED= FAULT_CASES=overrun_reset FAULT_LEVELS="base lp" \
+	  FAULT_MATCH="after the core reset: record" \
+	  FAULT_BASE_RTL="$(addprefix $(FAULT_OVERRUN_COPIES)/overrun_reset_search_number/base/,$(RTL_FILES))" \
+	  FAULT_LP_DIR=$(FAULT_OVERRUN_COPIES)/overrun_reset_search_number/lp \
+	  FAULT_LOG_DIR=$(FAULT_OVERRUN_COPIES)/overrun_reset_search_number/logs
 
 # RELEASE 2.0 BUFFER BENCH
 # The derivative's buffer, wrappers and clock gate with the kit's models, on
