@@ -739,5 +739,5 @@ chip with a contribution, and the derivative's half masks follow its pairs.
        by a core reset before its search starts is not counted.
      - the fault bench's ``queued_offsets`` case, with OVERRUNS read while
        the record waits and after its search starts, and its
-       ``overrun_reset`` case; ``tests/cases/overrun_*.patch`` must fail
-       them
+       ``overrun_reset`` case, which runs a search after the core reset;
+       ``tests/cases/overrun_*.patch`` must fail them

@@ -316,6 +316,14 @@ What release 2.1 closed:
 - The document gaps in the register rows, resets, error feedback and the
   ring delay of the integration notes.
 
+After the release, the fault bench's ``overrun_reset`` case also runs a
+search with detections after the core reset and checks its records, numbered
+from search 0, and the counters that the reset kept. ``make faults`` runs
+every case at a second source seed on ``LANES`` = 2, and
+``tests/cases/overrun_reset_search_number.patch`` (the next search number
+kept through a core reset) must fail the new part. The bench alone changed,
+so release 2.1's layouts and sign-off stand.
+
 Targets and results of releases 1.0 to 1.3
 ------------------------------------------
 
@@ -595,6 +603,11 @@ The README lists these in one line each. The detail is here.
   one's distance).
 - The slew shares read 0.2 points above R09's and R14's recorded figures
   with the same script, and the cause is not known (R22c).
+- The fault bench reads the cancellation's block accesses and the SRAM
+  model's array to time and check the capture fault, so it runs on the RTL
+  alone. Its searches before the core reset in ``overrun_reset`` have no
+  detections, so a core reset that cleared DETECTIONS_1 or DETECTIONS_2
+  would pass it.
 - The bench cannot see at the pins the cycle in which SEARCHES counts, so a
   core reset in exactly that cycle that failed to stop the count would pass
   as a count one cycle earlier (see the design review, N14).
