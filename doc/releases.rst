@@ -606,8 +606,8 @@ The README lists these in one line each. The detail is here.
 - The fault bench reads the cancellation's block accesses and the SRAM
   model's array to time and check the capture fault, so it runs on the RTL
   alone. Its searches before the core reset in ``overrun_reset`` have no
-  detections, so a core reset that cleared DETECTIONS_1 or DETECTIONS_2
-  would pass it.
+  detections, so the detection counters kept through a core reset rest on
+  the top bench's ``hold`` run.
 - The bench cannot see at the pins the cycle in which SEARCHES counts, so a
   core reset in exactly that cycle that failed to stop the count would pass
   as a count one cycle earlier (see the design review, N14).
